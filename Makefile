@@ -1,0 +1,22 @@
+# Yarmouth-PUU build
+#
+#   make test        testbench on the RTL (both revisions)
+#   make synth       synthesis of the base revision
+#   make place       floorplan, power grid and placement
+#   make signoff     every level from a clean checkout, then the sign-off command
+
+REVISION ?= base
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+.PHONY: all test synth place signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include tests/tests.mk
+
+clean:
+	rm -rf $(BUILD)/$(REVISION)

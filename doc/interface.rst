@@ -1,0 +1,401 @@
+Yarmouth-PUU interface specification
+====================================
+
+The PUU (phase extraction and unwrapping unit) takes stacks of phase-step samples from the frame-store
+reader on a 128-bit AXI4-Stream, computes a wrapped phase and an 8-bit quality for every pixel, unwraps
+32 x 32 pixel tiles with four quality-guided engines, and sends the unwrapped tiles to the host fabric on a
+64-bit AXI4-Stream in another clock domain. This document defines everything that can be seen at the ports,
+exactly enough to verify the block from it. The arithmetic is given to the bit, and the reference model
+(``model/puu_model.py``) follows it.
+
+Two revisions share this interface. The base revision computes the quality from the fringe modulation. The
+final revision adds the phase-derivative-variance (PDV) quality, chosen per configuration. Where the two
+differ, this document says so.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 150 MHz (6.666 ns)
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - host clock, 100 MHz (10 ns), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``host_rst_n``
+     - in
+     - 1
+     - async
+     - host domain reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - core_clk
+     - eight 16-bit words, word 0 in bits 15:0
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - driven from a register
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core_clk
+     - last beat of a tile or of a configuration packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - core_clk
+     - high on every beat of a configuration packet
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - host_clk
+     - two pixel words, pixel 2k in bits 31:0 and pixel 2k+1 in bits 63:32
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - host_clk
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - host_clk
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - host_clk
+     - last beat of a tile
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - host_clk
+     - high on every beat of a tile with an error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan modes: bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, chains 0 to 6 on ``core_clk``, chain 7 on ``host_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Both streams follow AXI4-Stream. A transfer happens on a rising edge of the stream's clock where TVALID
+and TREADY are both high. The PUU never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``,
+and once ``m_axis_tvalid`` is high it holds it and the beat's contents until the transfer. The reader may
+raise ``s_axis_tready``-dependent TVALID or not; the PUU accepts either.
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. In the RTL ``scan_out`` is driven low and
+``scan_in`` is unused; the chains are inserted during implementation.
+
+Input stream
+------------
+
+The input stream carries two kinds of packet: configuration packets, whose beats have TUSER high, and
+tiles, whose beats have TUSER low. A packet ends with TLAST.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet has exactly three beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 3:0
+     - step count N, valid from 3 to 8
+   * - 0
+     - 31:16
+     - modulation threshold T, unsigned
+   * - 0
+     - 47:32
+     - quality scale G, unsigned
+   * - 0
+     - 48
+     - quality select Q (0 modulation, 1 PDV; the base revision reads it as 0)
+   * - 1
+     - 16k+15:16k
+     - sine weight ``ws[k]`` of step k, signed, k = 0 to 7
+   * - 2
+     - 16k+15:16k
+     - cosine weight ``wc[k]`` of step k, signed, k = 0 to 7
+
+All other bits of beat 0 are ignored. Weights of steps at or above N are ignored.
+
+After a core reset the configuration is the standard four-step one: N = 4, ``ws`` = (0, -16384, 0, 16384),
+``wc`` = (16384, 0, -16384, 0), the other weights 0, T = 0, G = 1024 and Q = 0.
+
+A packet is accepted when it has exactly three beats and 3 <= N <= 8. It then becomes the newest
+configuration, and every tile whose first beat arrives after the packet's last beat uses it. A tile in
+flight keeps the configuration it started with to the end (every pixel carries a bank tag, see below).
+
+A packet is discarded when it is shorter than three beats (TLAST on beat 0 or 1), longer than three beats
+(no TLAST on beat 2; its further beats are taken and dropped up to and including its TLAST), cut by a beat
+with TUSER low before its TLAST (that beat then starts a tile), or has N outside 3 to 8. A discarded packet
+leaves the newest configuration as it was, and sets the error flag of the next tile that starts.
+
+Configuration banks. The PUU holds two configurations. A packet is written into the bank that the newest
+configuration does not occupy. Its first beat is accepted only when no pixel tagged with that bank is
+still ahead of the dispatch stage; until then ``s_axis_tready`` is low. In practice a packet waits only when
+two packets arrive within one pipeline length of a tile boundary.
+
+Tiles
+~~~~~
+
+A tile is 1,024 pixels in raster order (pixel index i = 32 y + x, x the column from 0 to 31). Each pixel is a
+stack of N samples, samples of step 0 first. The samples of a tile are packed eight per beat without gaps,
+so sample n of the tile (n = N i + k for step k of pixel i) is word n mod 8 of beat n div 8, and a tile has
+exactly 128 N beats (640 at five steps). Samples are unsigned 16-bit intensities.
+
+The PUU counts the beats of each tile.
+
+* TLAST on beat 128 N - 1: a correct tile.
+* TLAST on an earlier beat (early TLAST): pixels whose stack is complete are processed normally. The
+  rest of the tile, including a pixel whose stack was cut, is padded with pixels whose samples are all 0
+  and which are masked. The tile is flagged.
+* No TLAST on beat 128 N - 1 (late TLAST): the tile ends there. The beats that follow, up to and including
+  the next beat with TLAST, are taken and dropped, and the tile is flagged. A beat with TUSER high ends the
+  dropping and starts a configuration packet.
+* A beat with TUSER high inside a tile ends the tile as an early TLAST would (padded and flagged), and
+  starts a configuration packet.
+
+A flagged tile leaves with ``m_axis_tuser`` high on all its beats. So does a tile that follows a discarded
+configuration packet.
+
+Back-pressure. ``s_axis_tready`` is low while the core domain is in reset, while a configuration packet
+waits for its bank, and while the pipeline is stalled because the engine that the next tile goes to is
+still busy.
+
+Phase extraction
+----------------
+
+For each pixel with samples ``I[k]`` (unsigned, zero-extended to 17 bits) the lanes form
+
+* S = sum over k < N of ``I[k] * ws[k]``
+* C = sum over k < N of ``I[k] * wc[k]``
+
+as exact signed integers (36 bits are enough).
+
+Normalization. Let M = max(abs(S), abs(C)) and L the bit length of M (L = 0 for M = 0). With r = L - 16,
+x0 = C and y0 = S are shifted right arithmetically by r when r >= 0 (rounding toward minus infinity), or left
+by -r when r < 0. Both then lie in [-65536, 65535].
+
+CORDIC. If x0 < 0 then x = -x0, y = -y0, z = 32768, else x = x0, y = y0, z = 0. Sixteen iterations follow,
+for i = 0 to 15:
+
+* if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+* else: x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+where ``>>>`` is an arithmetic right shift, the right-hand sides use the old x and y, z is taken modulo
+65536, and A = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0), which is
+round(65536 atan(2^-i) / (2 pi)). The wrapped phase P is the final z (unsigned 16 bits, units of
+2 pi / 65536), and the final x is the scaled magnitude X (0 <= X < 2^18).
+
+Modulation. With t = L - 32, the modulation is D = min(65535, X << t) when t >= 0, else X >> -t. D
+rescales the CORDIC's output by the normalization shift, so the same fringe at twice the intensity gives
+twice the modulation.
+
+Mask. A pixel is masked when D < T, and every padding pixel is masked.
+
+Modulation quality. Km = min(255, (D * G) >> 16).
+
+PDV quality (final revision, Q = 1). With wrap16(v) the value v modulo 65536 read as a signed 16-bit
+number, define for the tile's wrapped phases P(x, y)
+
+* h(x, y) = wrap16(P(x + 1, y) - P(x, y)) >>> 4 for x <= 30
+* v(x, y) = wrap16(P(x, y + 1) - P(x, y)) >>> 4 for y <= 30
+
+The window of a pixel is the 3 x 3 block around it, clipped at the tile's edges. Over the window positions
+where h is defined, let n be their count, Sh the sum and Qh the sum of squares of h, and
+Vh = ((n Qh - Sh^2) * R[n]) >> 16. Vv is formed the same way from v. R[2] = 16384, R[3] = 7282, R[4] = 4096,
+R[6] = 1820 and R[9] = 809 (round(65536 / n^2)); no other n occurs. The PDV quality is
+Kp = 255 - min(255, ((Vh + Vv) * G) >> 16), so a smooth pixel ranks high. Padding pixels take part with the
+phase they compute (samples of 0).
+
+The key. The key K of a pixel is Kp when Q = 1 in the final revision, else Km. Its bucket is K >> 4.
+
+Unwrapping
+----------
+
+Tiles go to the four engines in turn: the n-th tile after reset to engine n mod 4. An engine unwraps its
+tile as follows, and its result must equal this sequential description exactly.
+
+1. Every masked pixel is marked visited. Every wrap count is 0.
+2. If no pixel is unmasked, the tile is not unwrapped. Otherwise the start pixel is the unmasked pixel with
+   the highest key, the first in raster order among equal keys. It is marked visited, keeps wrap count 0,
+   and is processed as below.
+3. While some bucket is not empty, the pixel p at the head of the highest non-empty bucket is removed from
+   it and processed.
+
+Processing pixel p visits its neighbours q in this order, skipping those outside the tile: the horizontal
+neighbour in p's own 2 x 2 block (x xor 1), the vertical neighbour in p's own block (y xor 1), the other
+horizontal neighbour (x - 1 for even x, x + 1 for odd x), and the other vertical neighbour (y - 1 for even y,
+y + 1 for odd y). Each q that is not yet visited is marked visited, gets the wrap count below, and is pushed
+on the head of bucket K(q) >> 4. Buckets are stacks: the most recent push is popped first.
+
+Wrap count. With d = wrap16(P(q) - P(p)) and s = P(p) + d, the wrap count of q is that of p plus 1 when
+s >= 65536, minus 1 when s < 0, and plus 0 otherwise, modulo 256 (an 8-bit two's complement value). The
+unwrapped phase of q is thus that of p plus d. At an exact half wave (d = -32768) q is placed half a wave
+below p. A tile whose unwrapped range exceeds 128 waves aliases modulo 256 waves.
+
+An engine pops at most one pixel every four core cycles. The pushes of one pop are visible to the next.
+
+Output stream
+-------------
+
+Tiles leave in the order in which they arrived. A tile is 512 beats in raster order, two pixels a beat,
+with TLAST on beat 511. A pixel word is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - wrapped phase P
+   * - 23:16
+     - wrap count (signed); bits 23:0 together are the unwrapped phase in units of 2 pi / 65536
+   * - 24
+     - mask flag: the pixel was masked, or the flood never reached it
+   * - 31:25
+     - 0
+
+A flagged pixel carries its wrapped phase and wrap count 0. A pixel that the flood never reaches (an
+unmasked pixel cut off from the start pixel by masked ones) is flagged in the same way.
+
+Throughput
+----------
+
+With eight lanes and five steps the PUU sustains one tile per at most 1,450 core cycles, measured at the
+output in steady state with the host always ready. Each lane takes one sample per cycle, so a pixel of N
+steps takes ceil(N / LANES) cycles.
+
+Clock domains and resets
+------------------------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. It is
+also synchronized into the other domain, where it acts on the output FIFO. When ``test_mode`` is 1 the
+synchronizers are bypassed.
+
+Minimum length. Each reset must be held low for at least 16 cycles of the slower running clock (160 ns in
+functional operation). That covers both synchronizers, the FIFO flush in the other domain and the skid
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core reset alone
+     - The core domain returns to its reset state: every tile in the pipeline and the engines is lost, and
+       the configuration returns to the standard four-step one. ``s_axis_tready`` is low from the assertion
+       until after the release. In the host domain the FIFO is emptied. The host side completes the beat
+       that it is presenting. If that beat is not the last of its tile, it then sends one closing beat with
+       both pixel words 0x0100_0000 (masked), TLAST and TUSER high, so that the host sees the cut tile end.
+       If no beat of a tile had been presented, no closing beat is sent.
+   * - host reset alone
+     - The host domain returns to its reset state and ``m_axis_tvalid`` is low. The FIFO is emptied. The core
+       side drops the rest of the tile that it was sending, and starts no further tile until the reset's
+       copy in the core domain is released. The host stream therefore restarts at the first beat of a whole
+       tile. Unwrapping goes on meanwhile, and the input stalls once all engines hold finished tiles.
+   * - both resets
+     - Both domains return to their reset states.
+
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during core
+reset, and ``m_axis_tvalid`` is low during host reset. After a core reset the first beat is accepted no
+earlier than the third ``core_clk`` edge after the release.
+
+Where requests meet
+-------------------
+
+The result of every case below is defined by the sequential descriptions above. The list says which
+conflicts exist so that a testbench can aim at them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Conflict
+     - Outcome
+   * - configuration bank
+     - a packet against a tile still in the pipeline with the same bank
+     - the packet waits with ``s_axis_tready`` low; the tile finishes with its own configuration
+   * - engine memories
+     - load of tile n + 4 against unload of tile n in the same engine
+     - unload of every word comes first; tile n leaves intact
+   * - bucket heads
+     - a push into the bucket that the next pop selects
+     - the pop takes the pushed pixel (stack order)
+   * - wrap-count write queue
+     - a read of a word with a write still queued or in flight
+     - the read returns the newest written value
+   * - link memory
+     - a pop of a pixel whose link write is still pending
+     - the pop takes the pending link
+   * - output mux
+     - several engines with finished tiles
+     - tiles leave in arrival order
+   * - dispatch
+     - the next tile's engine is still unwrapping or unloading its previous tile
+     - the input stalls; no pixel is lost
+
+Errors and limits
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - step count outside 3 to 8
+     - packet discarded, next tile flagged
+   * - packet of two or four beats
+     - packet discarded, next tile flagged
+   * - early TLAST, configuration beat inside a tile
+     - tile padded with masked pixels and flagged
+   * - late TLAST
+     - beats dropped up to TLAST, tile flagged
+   * - all pixels masked
+     - tile is not unwrapped, every pixel leaves flagged
+   * - pixels the flood never reaches
+     - those pixels leave flagged
+   * - wrap count beyond -128 to 127
+     - wraps modulo 256
