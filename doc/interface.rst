@@ -5,8 +5,8 @@ The PUU (phase extraction and unwrapping unit) takes stacks of phase-step sample
 reader on a 128-bit AXI4-Stream, computes a wrapped phase and an 8-bit quality for every pixel, unwraps
 32 x 32 pixel tiles with four quality-guided engines, and sends the unwrapped tiles to the host fabric on a
 64-bit AXI4-Stream in another clock domain. This document defines everything that can be seen at the ports,
-exactly enough to verify the block from it. The arithmetic is given to the bit, and the reference model
-(``model/puu_model.py``) follows it.
+exactly enough to verify the block from it. The arithmetic is given to the bit, and the project's
+reference model follows it.
 
 Two revisions share this interface. The base revision computes the quality from the fringe modulation. The
 final revision adds the phase-derivative-variance (PDV) quality, chosen per configuration. Where the two
@@ -116,8 +116,8 @@ Ports
 
 Both streams follow AXI4-Stream. A transfer happens on a rising edge of the stream's clock where TVALID
 and TREADY are both high. The PUU never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``,
-and once ``m_axis_tvalid`` is high it holds it and the beat's contents until the transfer. The reader may
-raise ``s_axis_tready``-dependent TVALID or not; the PUU accepts either.
+and once ``m_axis_tvalid`` is high it holds it and the beat's contents until the transfer. In the same way
+``s_axis_tready`` never waits for ``s_axis_tvalid``.
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. In the RTL ``scan_out`` is driven low and
 ``scan_in`` is unused; the chains are inserted during implementation.
@@ -315,8 +315,10 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 also synchronized into the other domain, where it acts on the output FIFO. When ``test_mode`` is 1 the
 synchronizers are bypassed.
 
-Minimum length. Each reset must be held low for at least 16 cycles of the slower running clock (160 ns in
-functional operation). That covers both synchronizers, the FIFO flush in the other domain and the skid
+Minimum length. Each reset must be held low for at least 16 cycles of the slower running clock, which is
+160 ns in functional operation and 640 ns in the scan modes. Both clocks must run while either reset is
+held, because the other domain's copy of the reset empties the FIFO and, after a core reset, sends the
+closing beat. The 16 cycles cover both synchronizers, the FIFO flush in the other domain and the skid
 buffers.
 
 .. list-table::
@@ -328,20 +330,24 @@ buffers.
      - The core domain returns to its reset state: every tile in the pipeline and the engines is lost, and
        the configuration returns to the standard four-step one. ``s_axis_tready`` is low from the assertion
        until after the release. In the host domain the FIFO is emptied. The host side completes the beat
-       that it is presenting. If that beat is not the last of its tile, it then sends one closing beat with
-       both pixel words 0x0100_0000 (masked), TLAST and TUSER high, so that the host sees the cut tile end.
-       If no beat of a tile had been presented, no closing beat is sent.
+       that it is presenting. A tile is open when at least one of its beats has been presented and its TLAST
+       beat has not been transferred. If a tile is still open once that beat is transferred, the host side
+       sends one closing beat with both pixel words 0x0100_0000 (masked), TLAST and TUSER high, so that the
+       host sees the cut tile end. Otherwise no closing beat is sent. Beats still in the FIFO are lost.
    * - host reset alone
      - The host domain returns to its reset state and ``m_axis_tvalid`` is low. The FIFO is emptied. The core
        side drops the rest of the tile that it was sending, and starts no further tile until the reset's
-       copy in the core domain is released. The host stream therefore restarts at the first beat of a whole
-       tile. Unwrapping goes on meanwhile, and the input stalls once all engines hold finished tiles.
+       copy in the core domain is released. Tiles, or parts of tiles, that were in the FIFO are lost. The
+       host stream restarts at the first beat of the next tile in arrival order after the cut one (after the
+       last tile written whole into the FIFO, when no tile was being sent). Unwrapping goes on meanwhile,
+       and the input stalls once all engines hold finished tiles.
    * - both resets
      - Both domains return to their reset states.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during core
 reset, and ``m_axis_tvalid`` is low during host reset. After a core reset the first beat is accepted no
-earlier than the third ``core_clk`` edge after the release.
+earlier than the third ``core_clk`` edge after the release, and after a host reset ``m_axis_tvalid`` rises
+no earlier than the third ``host_clk`` edge after the release.
 
 Where requests meet
 -------------------

@@ -1,0 +1,126 @@
+Yarmouth-PUU design review
+==========================
+
+Each finding below came from working a concrete case through the plan step by step, and the plan was
+then fixed. Run names are those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A reset of one domain alone resets only its own FIFO pointer. The other side sees the pointer
+       fall back to zero, reads stale entries as new beats and never learns that the tile was cut. A
+       host reset replays beats that were already delivered.
+     - serious
+     - Each reset is synchronized into the other domain and holds both pointers at zero while it
+       lasts. The host side closes the cut tile, and the core side drops to the tile boundary.
+     - resets, and the sign-off crossing check
+   * - At five steps a tile whose TLAST comes one beat early shifts every later tile by eight samples,
+       or leaves stale pixels unmasked. A step count of 0 or 9, or a two-beat configuration packet, has
+       no defined outcome.
+     - serious
+     - The ingest counts 128 N beats. An early TLAST pads with masked pixels, a late one drops beats up
+       to TLAST, a bad packet is discarded, and each flags the tile with TUSER.
+     - errors
+   * - The configuration switches at the ingest while about 28 stages still hold the previous tile.
+       Its last row meets the new threshold, and lane clock gates freeze products that the lane sum
+       still adds.
+     - serious
+     - Two configuration banks and a bank tag on every pixel. A third packet waits with
+       ``s_axis_tready`` low.
+     - config_changes
+   * - The PDV key ranks the noisiest pixel highest, and dispatch can start from a masked pixel (a
+       saturated glint with modulation 0 and variance 0), so nothing in the tile is reached.
+     - serious
+     - The PDV key is 255 minus the clipped, scaled variance. Dispatch starts from the best unmasked
+       pixel and sends an all-masked tile straight to unload.
+     - masks, in both quality modes
+   * - Masked pixels leave with the mask flag clear, because at unload a masked pixel (visited at
+       load, wrap 0) looks like a reached one.
+     - serious
+     - A mask bit per pixel in the link word, written at load and read at unload. Pushes write the
+       pointer field under the bit mask.
+     - masks
+   * - With ``m_axis_tready`` registered on entry, TREADY going 1, 0, 1 loses or repeats a beat,
+       unless the output halves its rate (1,536 core cycles a tile against 1,450).
+     - serious
+     - ``m_axis_tready`` drives the output registers' load enable directly, within its 5.2 ns.
+     - backpressure, workload, placed timing
+   * - If synthesis overshoots, the sizing rule could pick four lanes. Five steps then take two cycles
+       a pixel, 2,048 cycles a tile against 1,450.
+     - serious
+     - LANES never goes below 5. The planned size is corrected in the documents instead.
+     - workload
+   * - The wrap-count bypass misses an entry that drains between a read's address and its data. A
+       pixel popped right after its push reads wrap 0, and everything unwrapped from it is one fringe
+       low.
+     - moderate
+     - The bypass compares with the queue and with every write issued since the read's address was
+       sampled.
+     - unwrap_order, with an assertion on the bypass
+   * - The normalizer maps (S, C) = (0, 3000) and (0, 300000) to the same vector, so modulation,
+       threshold and quality lose their scale.
+     - moderate
+     - The shift count travels beside the CORDIC and rescales the modulation before the threshold.
+     - intensity
+   * - The 6.0 ns stage budget ignores the scan flop's setup and clock-to-output (0.65 ns), and the
+       SRAMs' ``A_WEN`` and ``A_MEN`` need 0.3 to 0.97 ns of setup, made worse by the early SRAM clock.
+     - moderate
+     - 5.3 ns per stage, and 4.5 ns into ``A_WEN`` and ``A_MEN`` at their worst setup.
+     - placed timing
+   * - At the plan's estimates the final front end starts near 74% and the engine bands near 69%,
+       before 15 to 20% of clock tree and repair. A macro row of 2,285 um leaves only 175 um of east
+       column.
+     - moderate
+     - Regions are sized from the final revision's cell area by region. Dispatch, output mux and FIFO
+       go to the east column, and halos sit on pin sides only.
+     - floorplan check, and the first placement of the final netlist
+   * - The locked cell ceiling is twice each revision's estimate, so the size check would pass a
+       netlist far larger than one level of sign-off fits.
+     - moderate
+     - None. The specification's counts are estimates and the ceiling is wide on purpose. Synthesized
+       and placed counts are compared with 97,000 and 105,000 and with the 150,000 that one level
+       fits.
+     - cell count in the run table at every synthesis
+   * - The start pixel is never marked visited. Its first neighbour pushes it back, and at an exact
+       half-wave difference it leaves with the wrong wrap count.
+     - minor
+     - The start pixel is marked visited when unwrapping begins.
+     - unwrap_order
+   * - The crossing bound of one core period becomes 40 ns in shift mode, over the specification's
+       6.666 ns.
+     - minor
+     - The bound is 6.666 ns in both modes.
+     - sign-off sdc check
+   * - ``host_rst_n`` was placed on the east edge, but resets belong on the south edge.
+     - minor
+     - Both resets are on the south edge.
+     - floorplan check
+   * - A pixel's PDV output waits for the pixel 33 places later, so the last tile before the input
+       goes idle never completes.
+     - minor
+     - The line buffer is flushed at the end of every tile.
+     - config_changes, last tile in the PDV mode followed by idle
+   * - After reset the output register is empty, and it loads only while ``m_axis_tready`` is high. A
+       fabric that raises TREADY only after it sees TVALID, which AXI4-Stream allows, waits forever.
+     - serious
+     - The output registers load when ``m_axis_tready | ~m_axis_tvalid``, and the FIFO pops under the
+       same condition.
+     - backpressure, with TREADY raised only after TVALID
+   * - Signed 16 x 16 multipliers read samples above 32767 as negative. Four steps at bias 32768,
+       amplitude 10000 and 45 degrees come out at -135 degrees with 3.6 times the modulation.
+     - serious
+     - Samples are unsigned and zero-extended to 17 bits before signed 17 x 16 multipliers, in the
+       reference model too.
+     - intensity, with samples above 32767
+   * - A host reset of 3,000 core cycles lets the output mux unload the next tile into a FIFO held
+       empty. Released after 200 beats, the host's first beat is beat 200, and a TLAST with TUSER low
+       follows 312 beats later.
+     - serious
+     - While the host reset's copy in the core domain is active, the mux finishes dropping the cut
+       tile but starts no other, so the stream restarts at a tile boundary.
+     - resets, with a host reset held across a tile boundary

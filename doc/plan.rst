@@ -1,0 +1,403 @@
+Yarmouth-PUU design plan
+========================
+
+The PUU turns each pixel's stack of phase-step samples into a wrapped phase and an 8-bit quality,
+unwraps 32 x 32 pixel tiles in four quality-guided engines, and hands the unwrapped tiles to the host
+fabric through an asynchronous FIFO. It is built flat as one level, ``puu``, in IHP SG13G2 with a
+150 MHz core clock and a 100 MHz host clock. There are two revisions. The base revision ranks pixels by
+fringe modulation, and the final revision adds the phase-derivative-variance (PDV) quality as a second
+key, chosen per configuration. Both share the outline, the pins, the keep-out and the twelve SRAMs.
+Port behaviour is defined in the Yarmouth-PUU interface specification, and this plan describes how the
+block meets it.
+
+We build flat because about 105,000 cells and twelve SRAMs sit well inside what one level of the flow
+and of sign-off handles. Four identical engines are easier to keep together as placement regions than
+as four hardened copies, each with its own views, antenna diodes and clock latency.
+
+Data flow and units
+-------------------
+
+::
+
+   s_axis -> ingest -> sample_gearbox -> phase_lane x LANES -> lane_sum -> cordic -> quality
+                                                                                       |
+                                                                          (pdv_quality, final)
+                                                                                       |
+   m_axis <- host_stream <- async_fifo <- output_mux <- unwrap_engine x 4 <- tile_dispatch
+
+Every unit is one module in its own file. SRAMs, clock gates and synchronizers are reached only through
+the wrappers ``sram_256x64``, ``sram_256x48``, ``clock_gate`` (on ``sg13g2_slgcp_1``), ``sync_bit`` and
+``reset_sync``.
+
+==================  ======================================================================================
+Module              Function
+==================  ======================================================================================
+``ingest``          AXI4-Stream slave with a registered skid buffer at the west edge. Splits configuration
+                    packets from tiles, counts 128 N beats a tile, and pads or drops on a wrong TLAST.
+``sample_gearbox``  A 16-entry sample buffer that presents one pixel's stack on lanes 0 to N - 1, over
+                    ceil(N / LANES) cycles when N exceeds LANES.
+``phase_lane``      LANES copies. Lane k multiplies its sample by step k's sine and cosine weights and
+                    accumulates both sums. Its clock gate is closed for lanes at or above N and when the
+                    pipeline is idle.
+``lane_sum``        Two adder trees across the lanes, then a leading-zero normalizer to the CORDIC's
+                    17-bit input.
+``cordic``          Vectoring CORDIC, one iteration per stage, sixteen stages, one pixel per cycle.
+``quality``         Rescales the modulation by the normalizer's shift, applies the threshold and the
+                    quality scale.
+``pdv_quality``     Final revision only. Variance of wrapped x and y differences over the 3 x 3 window,
+                    from a three-row line buffer.
+``tile_dispatch``   Sends tile n to engine n mod 4, tracks the best unmasked pixel, stalls the front end
+                    while the target engine is busy.
+``unwrap_engine``   Four copies. Loads, unwraps and unloads one tile, see below.
+``output_mux``      Takes engines in tile order and writes two pixels a beat into the FIFO.
+``async_fifo``      16 beats of 66 bits, Gray pointers through ``sync_bit``.
+``host_stream``     Output registers on ``host_clk`` and the closing beat after a core reset.
+==================  ======================================================================================
+
+Samples are unsigned camera intensities. Each lane zero-extends its sample to 17 bits and uses two
+signed 17 x 16 multipliers, and the reference model does the same. With 16-bit signed multipliers a
+bright sample reads as negative. For example, four steps with bias 32768, amplitude 10000 and phase
+45 degrees give samples 39839, 25697, 25697 and 39839, and a signed reading turns the phase into
+-135 degrees and the modulation 3.6 times too large. The sums are exact and fit in 36 bits.
+
+The normalizer shifts both sums so that the larger one has 16 significant bits, which keeps the CORDIC
+narrow. The shift count travels beside the CORDIC, and ``quality`` scales the modulation back by it
+before thresholding. Without that, (S, C) = (0, 3000) and (0, 300000) would reach the threshold as the
+same vector.
+
+Configuration uses two banks. A new packet fills the bank that the newest configuration does not
+occupy, and every pixel carries a one-bit bank tag down the pipeline. Each stage, each lane's clock gate
+and the lane sum therefore use the configuration that the pixel's tile started with, even when about
+28 stages still hold the previous tile. A third packet waits with ``s_axis_tready`` low until the older
+bank's last pixel has passed dispatch. After a core reset the newest configuration is the
+standard four-step one.
+
+The PDV unit adds about 33 cycles of latency and no throughput loss. Its line buffer is flushed at the
+end of every tile, because otherwise the last tile before an idle input would wait for pixels that
+never come.
+
+Dispatch keeps the best unmasked pixel of each tile (first in raster order on a tie) as the start
+pixel. A tile with no unmasked pixel goes straight to unload, and every pixel leaves flagged.
+
+On the host side the output registers load when ``m_axis_tready | ~m_axis_tvalid``, and the FIFO pops
+under the same condition. An empty register therefore fills without waiting for TREADY, which
+AXI4-Stream requires of a transmitter. A registered copy of TREADY would repeat or lose a beat, so
+``m_axis_tready`` goes straight to the load enable.
+
+Unwrap engine
+-------------
+
+Each engine owns three single-port SRAMs. A word holds a 2 x 2 block of pixels, at address
+16 (y >> 1) + (x >> 1) and lane 2 (y & 1) + (x & 1), so a pixel and its four neighbours lie in three
+words. These are its own block (W0), the horizontally adjacent block (Wh) and the vertically adjacent
+block (Wv).
+
+================  ===================================  =====================================================
+Memory            Macro                                Lane contents
+================  ===================================  =====================================================
+phase             ``RM_IHPSG13_1P_256x64_c2_bm_bist``  wrapped phase (16)
+quality and wrap  ``RM_IHPSG13_1P_256x64_c2_bm_bist``  quality (8), wrap count (8, signed)
+link              ``RM_IHPSG13_1P_256x48_c2_bm_bist``  next pixel in the same bucket (10), mask bit (1),
+                                                       spare (1)
+================  ===================================  =====================================================
+
+For example, pixel p at (x, y) = (5, 8) is lane 1 of word 66. Its neighbours (4, 8) and (5, 9) are in the same
+word, (6, 8) is in word 67 (Wh) and (5, 7) is in word 50 (Wv).
+
+The visited bits are 1,024 flip-flops per engine. The 16 bucket heads are registers of 11 bits (a pixel
+and a non-empty flag), and each bucket is a stack threaded through the link memory. A pixel's bucket is
+the upper four bits of its key.
+
+Load takes one pixel per cycle and writes each horizontal pair with one bit-masked write. Masked pixels
+are marked visited at load, so they are never pushed, and their mask bit goes into the link word. At
+unload a masked pixel looks like a reached one (visited, wrap 0), so the mask bit is read back from the
+link word. Pushes write the pointer field only, under the bit mask, to avoid clearing it.
+
+Unwrap marks the start pixel visited, gives it wrap count 0 and pops it without a link read. It then
+pops the head of the highest non-empty bucket until every bucket is empty. Unload reads the three
+memories in raster order, one word read for two pixels, at one pixel per cycle. A pixel whose mask bit
+is set or whose visited bit is clear leaves flagged. Unload of tile n overlaps load of tile n + 4 in the
+same engine. Each then takes every other cycle of a memory's port, and a word interlock keeps the load
+behind the unload.
+
+A pop takes exactly four cycles. An SRAM samples its address at the end of the slot shown, and its data
+is registered at the end of the next slot.
+
+====  ============  ============================  =======  =================================================
+Slot  Link          Quality and wrap              Phase    Decision
+====  ============  ============================  =======  =================================================
+S0    read next[p]  read W0                       read W0  select the highest non-empty bucket, including a
+                                                           push still pending from the last pop, and take
+                                                           its head p
+S1    write a push  read Wh, or a queued write    read Wh  visited lookup of p's neighbours
+                    if Wh is not needed
+S2    write a push  read Wv, or a queued write    read Wv  head[b] becomes next[p], push W0's unvisited
+                                                           neighbours
+S3    write a push  queued write                           push the Wh neighbour, and the Wv neighbour by
+                                                           bypass in the next S0
+====  ============  ============================  =======  =================================================
+
+A push of q sets visited[q], derives q's wrap count from p's and the 16-bit phase difference, writes
+next[q] = head[b(q)] into the link memory and makes q the head of its bucket. The loop of bucket select,
+head mux, link read and head update cannot be pipelined further, because a pop's pushes must be visible
+to the next pop.
+
+One pop can write wrap counts into three words, but the quality-and-wrap memory has only one fixed write
+slot, so the writes go through a small queue. The queue drains in the S1 and S2 slots that an unneeded
+Wh or Wv read leaves free, and a full queue stalls the pop by one cycle. A read compares its word with
+the queue and with every write issued since its address was sampled, because an entry can drain in the
+slot between a read's address and its data. A pixel that is popped while its own link write is still
+pending takes next[] from the pending entry.
+
+Throughput
+----------
+
+The front end takes one pixel per cycle whenever N <= LANES, so at five steps a tile of 640 beats
+passes in 1,024 cycles. The engines set the rate. A fully valid tile costs one engine these cycles:
+
+=========================================  ===========
+Step                                       Core cycles
+=========================================  ===========
+load, one pixel per cycle                  1,024
+unwrap, four cycles per pop                4,096
+start handshake and pipeline drain, about  40
+unload, hidden behind the next load        0
+=========================================  ===========
+
+With four engines in turn a tile leaves every (1,024 + 4,096 + 40) / 4 = 1,290 cycles, against the
+specification's 1,450. The margin of 160 cycles a tile is 640 cycles in each engine's turn, so up to
+640 one-cycle stalls of the write queue fit into a tile's 1,024 pops. The host side needs 512 host
+cycles (768 core cycles) a tile, so the output is busy about 60% of the time.
+
+LANES is 8, and it never goes below 5. At five steps and four lanes a pixel takes two cycles, the front
+end needs 2,048 cycles a tile and the limit is missed. The workload run of the testbench prints
+``FIGURE cycles_per_tile N`` over at least eight steady-state tiles with five steps, all pixels valid
+and the host always ready.
+
+Clocks, resets and test
+-----------------------
+
+================  ========================================================================================
+Item              Plan
+================  ========================================================================================
+``core_clk``      150 MHz (6.666 ns), one tree from the south pin. The SRAM clock pins are taken off an
+                  earlier tap, about 0.5 ns ahead of the engine registers at the slow corner (see the
+                  timing budget).
+``host_clk``      100 MHz (10 ns), asynchronous to ``core_clk``. A small tree of its own from the east pin
+                  over the east column.
+Crossings         Only the output FIFO (Gray pointers through ``sync_bit``, data read under a synchronized
+                  pointer), each reset's release synchronizer, and each reset's copy in the other domain.
+Core reset alone  Clears the core domain. Its copy in the host domain holds both FIFO pointers at zero.
+                  The host side finishes the beat it presents and, unless that beat had TLAST, closes the
+                  cut tile with one masked beat with TLAST and TUSER high.
+Host reset alone  Clears the host domain. Its copy in the core domain holds both FIFO pointers at zero.
+                  The output mux finishes dropping the cut tile and starts no other tile until the copy is
+                  released, so the host stream restarts at a tile boundary however long the reset lasts.
+Reset length      At least 16 cycles of the slower running clock, 160 ns in functional operation. This
+                  covers the release synchronizers of both domains, the FIFO flush in the other domain and
+                  the skid buffers.
+Scan              Every flop is ``sg13g2_sdfrbpq_1``. Eight chains, seven balanced chains on ``core_clk``
+                  and chain 7 on ``host_clk``, so no chain crosses a domain. No chain ends on a
+                  synchronizer's first stage. ``scan_en`` has its own buffer tree.
+Clock gates       One per lane, one per engine, one on the CORDIC and one on the FIFO write side. The
+                  gate's test enable is ``scan_en``.
+Modes             ``func``, and ``shift`` with both clocks at 25 MHz (40 ns), ``scan_en`` = 1 and
+                  ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers.
+================  ========================================================================================
+
+Without the host-reset rule above, a long host reset would lose the start of a later tile. The FIFO looks
+empty while its pointers are held, so the mux would unload the next tile into it and nothing would be
+stored. A reset of 3,000 core cycles released after 200 beats of tile n + 1 would then give the host
+beat 200 first, and a TLAST 312 beats later with TUSER low.
+
+Timing budget at the slow corner
+--------------------------------
+
+Budgets are for 1.08 V and 125 C, with 200 ps setup uncertainty on ``core_clk``, 300 ps on ``host_clk``
+and 5% OCV. The scan flop's setup (about 0.35 ns) and clock-to-output (about 0.45 ns) at moderate load
+are taken from the slow library.
+
+=========================  ===============================================================================
+Path                       Budget
+=========================  ===============================================================================
+register to register       6.666 - 0.2 - 0.35 - 0.45 = 5.67 ns, and 5% OCV leaves about 5.3 ns of logic
+                           and wire per stage. A 17 x 16 multiplier takes two or three stages, a 36-bit
+                           adder one.
+SRAM read                  The access time is 5.15 to 5.46 ns by load and slew. With the macro clocked 0.5
+                           ns early the data reaches the engine register 4.96 ns after the register's
+                           edge, and setup, uncertainty and OCV bring that to 5.78 ns. The 0.9 ns left is
+                           for the wire, so the read data is registered next to the pins with no logic in
+                           between.
+SRAM address and data      Their setup starts 0.2 to 0.9 ns negative, which pays for the early clock. The
+                           0.5 ns also shortens the hold into the SRAM, which is up to 1.05 ns on data and
+                           mask.
+SRAM ``A_WEN``, ``A_MEN``  Their setup is 0.3 to 0.97 ns and the early clock takes another 0.5 ns, which
+                           leaves 4.5 ns at the worst setup and 5.2 ns at the best, before OCV. The
+                           visited lookup in S1 must fit in that.
+ingest inputs              2.7 ns outside leaves 6.666 - 2.7 - 0.2 = 3.77 ns, so the skid buffer registers
+                           them at the west edge. ``s_axis_tready`` leaves from a register there and has
+                           the same 3.77 ns.
+host outputs               4.5 ns outside leaves 10 - 4.5 - 0.3 = 5.2 ns from ``host_clk`` at the pin to
+                           the east pins. The outputs leave from registers at the east edge.
+``m_axis_tready``          The same 5.2 ns to the output registers' load enable and the FIFO pop. One OR
+                           gate with ``~m_axis_tvalid`` and a buffer tree to 67 enables fit easily.
+crossings                  ``set_max_delay`` 6.666 ns in both modes on the Gray pointers and the reset
+                           copies, with ``set_false_path -hold``. In shift mode one core period would be
+                           40 ns, which is not the bound.
+=========================  ===============================================================================
+
+Multipliers, adder trees and CORDIC stages are pipelined until placed slack at the slow corner is
+within 5% of the period, with scan flops, clock gates, OCV and uncertainty included.
+
+Floorplan
+---------
+
+Utilization here means standard-cell utilization, the cell area of the netlist as it enters placement
+(scan flops included) over the core area that is left once the SRAMs and the keep-out are taken out.
+We take an average of 19.1 um2 a cell, which puts the base's 94,000 synthesized cells at 1.80 mm2 and
+the final's 102,000 at 1.95 mm2. For scale, a scan flop is 63.5 um2 and a NAND2 7.3 um2. The first
+synthesis replaces this average with real areas by unit.
+
+The outline follows from the 57% start of the base revision.
+
+===========================================  ==========
+Item                                         Area (mm2)
+===========================================  ==========
+eight 256x64 SRAMs, 784.48 x 118.78 um each  0.745
+four 256x48 SRAMs, 596.48 x 118.78 um each   0.283
+keep-out, 350 x 350 um                       0.123
+standard-cell area at 57%, 1.80 / 0.57       3.16
+sum                                          4.31
+===========================================  ==========
+
+At 1.4 : 1 that is 2,457 x 1,755 um, which we round up to 2,464 x 1,760 um (4.34 mm2, exactly 1.4 : 1).
+With this outline the base starts at 1.80 / 3.185 = 56.5% and the final at 1.95 / 3.185 = 61.3%. The
+core is the whole outline, with no power ring, because the grid is fed from above.
+
+Each engine's three macros form one row, so that the engine's logic sits along its own macros' pins. The
+phase, quality-and-wrap and link macros sit west to east with 60 um gaps, so the link
+and quality-and-wrap macros are adjacent and the engine's select logic sits at their junction. A row is
+784.48 + 784.48 + 596.48 + 2 x 60 = 2,285 um long. That is longer than the 2,114 um that the keep-out
+leaves at the north edge, so no row can sit there. The front end, which is logic only, takes the north
+of the die and wraps round the keep-out, and the 179 um beyond the rows' east ends becomes the east
+column.
+
+=============================  =======  =======  ===========================================================
+Region                         y from   y to     Contents
+=============================  =======  =======  ===========================================================
+engine 0 row, MX (pins up)     0        118.8    engine 0's SRAMs on the south edge
+halo                           118.8    138.8    pin access
+band A                         138.8    398.8    engine 0's logic along the row below, engine 1's along the
+                                                 row above
+halo                           398.8    418.8    pin access
+engine 1 row, R0 (pins down)   418.8    537.6    engine 1's SRAMs, back to back with engine 2's
+engine 2 row, MX (pins up)     537.6    656.3    engine 2's SRAMs
+halo                           656.3    676.3    pin access
+band B                         676.3    936.3    engine 2's logic along the row below, engine 3's along the
+                                                 row above
+halo                           936.3    956.3    pin access
+engine 3 row, R0 (pins down)   956.3    1,075.1  engine 3's SRAMs
+front end                      1,075.1  1,760    ingest and gearbox at the west edge, then lanes, lane sum,
+                                                 CORDIC and quality towards the east, with the PDV unit
+                                                 beside quality
+east column, x 2,285 to 2,464  0        1,410    dispatch, output mux, FIFO and host registers, the load and
+                                                 unload buses, the host pins
+keep-out, x 2,114 to 2,464     1,410    1,760    placement blockage, and routing blockage on Metal1 to
+                                                 TopMetal1
+=============================  =======  =======  ===========================================================
+
+The band height of 260 um is where the bands and the final front end come out at the same density. The
+remaining 0.24 mm2 of halos and macro gaps is routing space.
+
+=====================  ==========  ===================  =========================
+Region                 Area (mm2)  Cells, base / final  Utilization, base / final
+=====================  ==========  ===================  =========================
+band A, band B (each)  0.594       21,500 / 21,500      69% / 69%
+front end              1.505       47,000 / 55,000      60% / 70%
+east column            0.252       4,000 / 4,000        30% / 30%
+=====================  ==========  ===================  =========================
+
+The logic regions therefore start near 70%, well above the 57% of the whole, because the halos and gaps
+(0.24 mm2) and the wiring-heavy east column (0.25 mm2) hold little logic. The clock tree and repair add
+15 to 20% on this kit, so the bands and the final front end will place at roughly 80 to 84%. This is the
+tightest part of the plan, and the outline cannot grow. If the first placement of the final netlist
+shows overflow, we first narrow the halos to 10 um (0.09 mm2 back to the bands) and then move
+engine-side buffers into the macro gaps. Region sizes are set at RTL freeze from the final revision's
+cell area by region.
+
+Metal5 runs east to west and the SRAMs block Metal1 to Metal4, so no signal crosses a macro row from
+north to south. North-south traffic uses the east column and the 60 um gaps between macros. Halos sit on
+a row's pin side only, and back-to-back rows abut.
+
+======================================  =====  ======  ==================================================
+Pins                                    Edge   Layer   Span
+======================================  =====  ======  ==================================================
+``s_axis_*`` (132)                      west   Metal3  along the front end, y 1,100 to 1,740
+``m_axis_*`` (68), ``host_clk``         east   Metal3  below the keep-out, centred on the FIFO near y 700
+clock, resets, scan and test (21)       south  Metal2  the gap between engine 0's phase and
+                                                       quality-and-wrap macros, x 784 to 844
+======================================  =====  ======  ==================================================
+
+The south group is ``core_clk``, ``core_rst_n``, ``host_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+and ``scan_out``. The final revision's pins are placed by the same script and must match the base's
+exactly.
+
+Power grid and IR drop
+----------------------
+
+Signals route on Metal1 to Metal5, and TopMetal2 is left to the top level. The grid has three layers.
+
+=========  ====================================================  =========================================
+Layer      Shape                                                 Role
+=========  ====================================================  =========================================
+Metal1     0.44 um rails on every row                            cell supply
+TopMetal1  vertical straps 14 um wide, one VDD and one VSS       the block's supply pins, over the full
+           every 100 um                                          die height
+Metal5     horizontal straps 4 um wide, four per SRAM row        picks up the SRAMs' vertical Metal4
+                                                                 supply pins
+=========  ====================================================  =========================================
+
+TopMetal1 straps at 28% cover the layer's minimum density of 25% outside the keep-out. In each SRAM row
+one VDD strap crosses the macros' ``VDD!`` pins, one crosses ``VDDARRAY!`` (also VDD) and two cross
+``VSS!``. Straps that meet the keep-out stop at y = 1,410.
+
+The static drop is held to 3% (36 mV) per rail, measured from the block's supply pins. We assume the
+worst feed, at the straps' ends only. A TopMetal1 strap has 0.021 / 14 = 0.0015 ohm/um and carries the
+current of a 100 um wide column. Fed at both ends over 1,760 um its drop is J x 100 x 0.0015 x
+1760^2 / 8 = 58,000 J (J in A/um2). A strap cut by the keep-out is fed from the south only over 1,410 um,
+which gives 149,000 J. That is the worst case.
+
+=======================================  ==  ================================
+Share                                    mV  Holds up to
+=======================================  ==  ================================
+TopMetal1 straps, cut by the keep-out    24  160 mA/mm2 (190 mW/mm2 at 1.2 V)
+stacked vias, Metal1 to TopMetal1        4   well over the strap's limit
+Metal1 rails between straps              4   well over the strap's limit
+margin for uneven current and the SRAMs  4
+=======================================  ==  ================================
+
+The rails and via stacks drop below 1 mV at the strap's limit, so the strap carries the budget. The
+block's power from the workload's activity is to be measured, and it is then compared with 190 mW/mm2
+in the densest region. A top level that connects TopMetal2 along the straps lowers the strap drop a
+great deal.
+
+Size
+----
+
+=====================================  ===============
+Unit                                   Cells, estimate
+=====================================  ===============
+ingest, gearbox, configuration         6,000
+eight lanes and lane sum               32,000
+CORDIC and quality                     9,000
+four engines                           43,000
+dispatch, output mux, FIFO, host side  4,000
+base, synthesized                      about 94,000
+PDV unit, final only                   about 8,000
+=====================================  ===============
+
+The specification's totals of 97,000 and 105,000 cells are estimates too. The 17-bit sample operand adds
+one partial-product row to each multiplier, which is left inside the lanes' estimate until synthesis
+counts it. At the first synthesis we set LANES to come nearest 97,000 for the base, but never below 5.
+If the count is still off, the planned size is corrected in these documents in either direction, and
+nothing is added to reach it.
