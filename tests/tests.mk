@@ -1,0 +1,68 @@
+# Testbench runs on the RTL, in Verilator
+# TB_RUNS holds one run a word, its plusargs joined by commas.
+
+TB_BUILD ?= $(BUILD)/tb
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+TB_RUNS = \
+	+test=workload \
+	+test=config \
+	+test=errors \
+	+test=masks \
+	+test=unwrap \
+	+test=backpressure,+seed=3 \
+	+test=reset_core \
+	+test=reset_host \
+	+test=reset_sweep \
+	+test=reset_both,+seed=5,+verilator+rand+reset+2
+
+TB_MODELS = \
+	$(CELL_MODELS)/sg13g2_stdcell.v \
+	$(CELL_MODELS)/sg13g2_udp.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+
+# the revision package comes first, and the other one is left out
+TB_RTL = $(filter-out rtl/revision_%.sv,$(wildcard rtl/*_pkg.sv)) \
+	$(filter-out rtl/revision_%.sv rtl/%_pkg.sv,$(wildcard rtl/*.sv))
+
+# The final revision joins once its PDV unit is in the RTL; until then test-final is run by hand.
+TB_REVISIONS = base final
+TB_DEFAULT = base
+
+VERILATOR_FLAGS = --binary --timing --top-module puu_tb -Wno-fatal -Wno-lint -Wno-SPECIFYIGN \
+	-DFUNCTIONAL --build-jobs 8
+
+.PHONY: test cases $(addprefix test-,$(TB_REVISIONS))
+
+test: $(addprefix test-,$(TB_DEFAULT)) unit
+
+$(TB_BUILD)/%/Vpuu_tb: rtl/revision_%.sv $(TB_RTL) $(wildcard tb/*.sv)
+	mkdir -p $(TB_BUILD)/$*
+	verilator $(VERILATOR_FLAGS) --Mdir $(TB_BUILD)/$* -o Vpuu_tb \
+		rtl/revision_$*.sv $(TB_RTL) $(TB_MODELS) $(wildcard tb/*.sv) > $(TB_BUILD)/$*.build.log 2>&1 \
+		|| (tail -30 $(TB_BUILD)/$*.build.log; false)
+
+# every run must end with BENCH PASS
+$(addprefix test-,$(TB_REVISIONS)): test-%: $(TB_BUILD)/%/Vpuu_tb
+	@status=0; passed=0; failed=0; \
+	for run in $(TB_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		log=$(TB_BUILD)/$*.$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+		$< $$args +period_ns=6.666 > $$log 2>&1; \
+		verdict=$$(sed '/^- .*Verilog \$$finish/,$$d' $$log | tail -1); \
+		echo "$*: $$args: $$verdict"; \
+		case "$$verdict" in "BENCH PASS") passed=$$((passed + 1)) ;; *) status=1; failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "bench $*: $$passed passed, $$failed failed"; \
+	exit $$status
+
+# unit benches of the engine, the front end and the back end
+.PHONY: unit
+unit:
+	$(MAKE) -C tests/unit/back_end
+
+cases:
+	python3 tests/gen_cases.py
