@@ -1,8 +1,7 @@
-// Quality-guided unwrapping of one 32 x 32 tile.
-// We load a tile into three SRAMs (phase, quality and wrap, bucket links), flood it from the start pixel by
-// popping the highest non-empty of 16 bucket stacks every four cycles, and unload it in raster order while
-// the next tile loads. A pop reads its own 2x2 block and the two neighbouring blocks in slots S0 to S2, and
-// the link and wrap-count writes of its pushes wait in a short queue that later reads bypass.
+// This engine unwraps one 32 x 32 tile at a time, highest quality first. We load the tile into three SRAMs
+// (phase, quality and wrap count, bucket links), flood it from the start pixel with one pop of the highest
+// non-empty bucket stack every four cycles, and unload it in raster order while the next tile loads. The link
+// and wrap-count writes of each pop's pushes wait in a short queue, and the next pops read through it.
 
 module unwrap_engine (
   input  logic        core_clk,
@@ -139,13 +138,21 @@ module unwrap_engine (
   logic [63:0] phase_data;
   logic phase_reading;
 
+  // Visited lookups
+  logic [7:0] first_word;
+  logic [3:0] first_flags;
+  logic [7:0] second_word;
+  logic [3:0] second_flags;
+
   // Engine clock gate
   assign busy = mode == MODE_UNWRAP || mode == MODE_DRAIN || pair_pending || unload_active || unload_inflight
                 || beat_staged || unload_valid;
 
+  // The clock also runs during reset. A simulation that starts in reset sees no reset edge, and the flops
+  // then clear on the first clock edges instead
   clock_gate u_clock_gate (
     .clk         (core_clk),
-    .enable      (busy | load_valid | start_valid),
+    .enable      (busy | load_valid | start_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk)
   );
@@ -273,7 +280,8 @@ module unwrap_engine (
   assign select_visited_h1 = first_pop || take_v1 ? second_flags[lane_of(last_h1)]
                              : first_flags[lane_of(best_h1)] || (push_v1 && pixel_v1 == best_h1);
 
-  // A pop can add three entries before the next S0 and drain only one for sure, so we drain first
+  // S1 and S2 may have no write slot, so S0 turns into a drain cycle until the queue has room for its own
+  // push and the two of S2
   assign stall = 32'(wrap_count) + push_v1 > QueueDepth - 2;
   assign done = !first_pop && !heads_any && !push_v1;
   assign pop_start = mode == MODE_UNWRAP && slot == 2'd0 && !stall && !done;
@@ -507,10 +515,6 @@ module unwrap_engine (
   logic [7:0] visited_word;
   logic [3:0] visited_lanes;
   logic [3:0] visited_value;
-  logic [7:0] first_word;
-  logic [3:0] first_flags;
-  logic [7:0] second_word;
-  logic [3:0] second_flags;
   logic start_accept;
 
   assign start_ready = mode == MODE_START && !pair_pending && !unload_inflight && !beat_staged;
@@ -661,7 +665,7 @@ module unwrap_engine (
         pair_pending <= 1'b0;
       end
       if (load_accept) begin
-        load_count <= load_last ? 10'd0 : load_count + 10'd1;
+        load_count <= load_count + 10'd1;
         if (!load_count[0]) begin
           even_phase <= load_phase;
           even_key <= load_key;
@@ -681,12 +685,13 @@ module unwrap_engine (
   logic [31:0] word_even;
   logic [31:0] word_odd;
 
-  function automatic logic [31:0] pixel_word(input logic [1:0] lane, input logic visited);
-    return {7'd0, link_data[12 * lane + 11] || !visited, quality_data[16 * lane +: 8], phase_data[16 * lane +: 16]};
+  function automatic logic [31:0] pixel_word(input logic [1:0] lane, input logic visited, input logic [47:0] link,
+                                              input logic [63:0] quality, input logic [63:0] phase);
+    return {7'd0, link[12 * lane + 11] || !visited, quality[16 * lane +: 8], phase[16 * lane +: 16]};
   endfunction
 
-  assign word_even = pixel_word({beat_row, 1'b0}, beat_visited[0]);
-  assign word_odd = pixel_word({beat_row, 1'b1}, beat_visited[1]);
+  assign word_even = pixel_word({beat_row, 1'b0}, beat_visited[0], link_data, quality_data, phase_data);
+  assign word_odd = pixel_word({beat_row, 1'b1}, beat_visited[1], link_data, quality_data, phase_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

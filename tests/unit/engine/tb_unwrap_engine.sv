@@ -174,9 +174,14 @@ module tb_unwrap_engine;
     wait (tiles > 0 && unload_tile == tiles);
     repeat (4) @(posedge clk);
     for (int t = 0; t < tiles; t++) begin
-      $display("tile %2d: start to first beat %5d cycles, load begin to start %5d, tile period %5d", t,
-               first_beat_cycle[t] - start_cycle[t], start_cycle[t] - load_begin_cycle[t],
-               t > 0 ? start_cycle[t] - start_cycle[t - 1] : 0);
+      automatic int reached = 0;
+      for (int i = 0; i < Pixels; i++) begin
+        reached += int'(!expected[t * Pixels + i][24]);
+      end
+      $display("tile %2d: %4d pixels reached, start to first beat %5d cycles (%4.2f a pixel), load %5d, period %5d",
+               t, reached, first_beat_cycle[t] - start_cycle[t],
+               reached > 0 ? real'(first_beat_cycle[t] - start_cycle[t]) / reached : 0.0,
+               start_cycle[t] - load_begin_cycle[t], t > 0 ? start_cycle[t] - start_cycle[t - 1] : 0);
     end
     if (load_valid || start_valid || unload_valid) begin
       errors++;
