@@ -1,0 +1,31 @@
+# Tool commands and the synthesis step
+
+SYNTHESIS = gatesyn
+LAYOUT = laypnr -threads 8 -no_splash -exit
+
+DESIGN_JSON = designs/puu_$(REVISION).json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+SYNTH_DIR = $(BUILD)/$(REVISION)/synth
+
+.PHONY: synth synth_units
+
+synth: $(BUILD)/$(REVISION)/1_synth.v
+
+$(BUILD)/$(REVISION)/1_synth.stamp: FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(SYNTH_DIR)/rtl.f
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/synth.v $@
+	@cat $(SYNTH_DIR)/synth_count.txt
+
+# Cells and area by unit, from a second build with the units kept apart
+synth_units: $(BUILD)/$(REVISION)/1_synth.stamp
+	@mkdir -p $(BUILD)/$(REVISION)/synth_units
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(BUILD)/$(REVISION)/synth_units/rtl.f
+	$(SYNTHESIS) tools/synth.tcl $(BUILD)/$(REVISION)/synth_units/rtl.f $(SDC_FUNC) $(BUILD)/$(REVISION)/synth_units units \
+		> $(BUILD)/$(REVISION)/synth_units/synth.log 2>&1 || { tail -20 $(BUILD)/$(REVISION)/synth_units/synth.log; exit 1; }
+	@cat $(BUILD)/$(REVISION)/synth_units/synth_units.txt
