@@ -1,0 +1,66 @@
+# Layout settings by stage
+
+# Kit
+# The layout takes its LEF from OpenROAD's platform for the kit, which names the vias as sign-off reads them.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+    $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef]
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set site CoreSite
+
+# Floorplan
+set die_width 2460.0
+set die_height 1760.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# Routing layers and tracks
+# The kit's own track pattern misses the cell pins, so every signal layer gets the pin grid.
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan flops
+set plain_flop sg13g2_dfrbpq_1
+set scan_flop sg13g2_sdfrbpq_1
+
+# Macro rows
+set phase_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set quality_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set link_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_gap 60.0
+set band_height 300.0
+set pin_halo 20.0
+
+# Keep-out for the process monitor
+set keepout_size 350.0
+
+# Pins
+set ingest_pin_span {1100.0 1740.0}
+set host_pin_span {500.0 1390.0}
+
+# Power grid
+set rail_width 0.44
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.62
+set max_wire_length 1000
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
+    sg13g2_ebufn_* sg13g2_einvn_*
+}
