@@ -13,6 +13,7 @@
     "rtl/lane_sum.sv",
     "rtl/output_mux.sv",
     "rtl/phase_lane.sv",
+    "rtl/pdv_quality.sv",
     "rtl/push_queue.sv",
     "rtl/puu.sv",
     "rtl/quality.sv",

@@ -173,9 +173,10 @@ with TUSER low before its TLAST (that beat then starts a tile), or has N outside
 leaves the newest configuration as it was, and sets the error flag of the next tile that starts.
 
 Configuration banks. The PUU holds two configurations. A packet is written into the bank that the newest
-configuration does not occupy. Its first beat is accepted only when no pixel tagged with that bank is
-still ahead of the dispatch stage; until then ``s_axis_tready`` is low. In practice a packet waits only when
-two packets arrive within one pipeline length of a tile boundary.
+configuration does not occupy, and only once no pixel tagged with that bank is still ahead of the dispatch
+stage. Until then the packet waits in the ingest's input buffer, which takes at most two beats, and
+``s_axis_tready`` is low. In practice a packet waits only when two packets arrive within one pipeline
+length of a tile boundary.
 
 Tiles
 ~~~~~

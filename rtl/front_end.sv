@@ -1,4 +1,4 @@
-// Front end: ingest, gearbox, phase lanes, lane sum, CORDIC and quality
+// Front end: ingest, gearbox, phase lanes, lane sum, CORDIC and quality (with PDV in the final revision)
 
 module front_end
   import puu_pkg::*;
@@ -168,6 +168,7 @@ module front_end
   quality u_quality (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .advance        (advance),
     .in_valid       (cordic_valid),
     .in_phase       (cordic_phase),

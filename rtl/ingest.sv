@@ -107,10 +107,13 @@ module ingest
       buffer_count <= '0;
       s_axis_tready <= 1'b0;
     end else begin
-      if (input_accept) begin
+      // The free entry loads on tready alone, which keeps tvalid off the 130 enables
+      if (s_axis_tready) begin
         buffer_data[buffer_write] <= s_axis_tdata;
         buffer_last[buffer_write] <= s_axis_tlast;
         buffer_user[buffer_write] <= s_axis_tuser;
+      end
+      if (input_accept) begin
         buffer_write <= ~buffer_write;
       end
       if (head_take) begin

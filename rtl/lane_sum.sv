@@ -1,7 +1,8 @@
 // Lane sum and normalizer. We add the lanes' products in groups of four (a lane without a valid
 // product presents zero), add the groups into a per-pixel accumulator that collects the chunks
-// of a stack, and then normalize the sums to the CORDIC's 17-bit input over two stages. The bit length L of the larger magnitude leaves with the
-// pixel, so that the quality stage can scale the modulation back.
+// of a stack, and then normalize the sums to the CORDIC's 17-bit input over two stages. The bit
+// length L of the larger magnitude leaves with the pixel, so that the quality stage can scale
+// the modulation back.
 
 module lane_sum
   import puu_pkg::*;

@@ -2,13 +2,15 @@
 // CORDIC magnitude scaled back by the normalization shift, the mask compares it with the
 // threshold and the key scales it by the quality scale, over three stages. A two-entry output
 // buffer drives the pix_* ports from registers, and its fill level sets the registered advance
-// that moves the whole front-end pipeline.
+// that moves the whole front-end pipeline. In the final revision the pixels pass through the
+// PDV quality on their way to the buffer.
 
 module quality
   import puu_pkg::*;
 (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic          advance,
 
   input  logic          in_valid,
@@ -67,6 +69,7 @@ module quality
   pixel_t       key_pixel;
 
   // Output buffer
+  pixel_t       push_pixel;
   pixel_t       output_pixel;
   logic         output_bank;
   logic         spare_valid;
@@ -139,8 +142,33 @@ module quality
     end
   end
 
+  // PDV quality in the final revision
+  if (puu_revision::PDV_ENABLE) begin : gen_pdv
+    pdv_quality u_pdv_quality (
+      .core_clk    (core_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .advance     (advance),
+      .in_valid    (key_valid),
+      .in_phase    (key_pixel.phase),
+      .in_key      (key_pixel.key),
+      .in_mask     (key_pixel.mask),
+      .in_last     (key_pixel.last),
+      .in_bank     (key_pixel.bank),
+      .bank_config (bank_config),
+      .out_valid   (push),
+      .out_phase   (push_pixel.phase),
+      .out_key     (push_pixel.key),
+      .out_mask    (push_pixel.mask),
+      .out_last    (push_pixel.last),
+      .out_bank    (push_pixel.bank)
+    );
+  end else begin : gen_modulation
+    assign push = advance & key_valid;
+    assign push_pixel = key_pixel;
+  end
+
   // Output buffer and advance
-  assign push = advance & key_valid;
   assign pop = pix_valid & pix_ready;
   assign fill_next = 2'(pix_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
 
@@ -154,14 +182,14 @@ module quality
     end else begin
       if (pop | ~pix_valid) begin
         pix_valid <= spare_valid | push;
-        output_pixel <= spare_valid ? spare_pixel : key_pixel;
+        output_pixel <= spare_valid ? spare_pixel : push_pixel;
         spare_valid <= spare_valid & push;
         if (spare_valid & push) begin
-          spare_pixel <= key_pixel;
+          spare_pixel <= push_pixel;
         end
       end else if (push) begin
         spare_valid <= 1'b1;
-        spare_pixel <= key_pixel;
+        spare_pixel <= push_pixel;
       end
       advance <= (fill_next < 2'd2);
     end

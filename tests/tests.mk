@@ -28,9 +28,9 @@ TB_MODELS = \
 TB_RTL = $(filter-out rtl/revision_%.sv,$(wildcard rtl/*_pkg.sv)) \
 	$(filter-out rtl/revision_%.sv rtl/%_pkg.sv,$(wildcard rtl/*.sv))
 
-# The final revision joins once its PDV unit is in the RTL; until then test-final is run by hand.
+# Both revisions run by default
 TB_REVISIONS = base final
-TB_DEFAULT = base
+TB_DEFAULT = base final
 
 VERILATOR_FLAGS = --binary --timing --top-module puu_tb -Wno-fatal -Wno-lint -Wno-SPECIFYIGN \
 	-DFUNCTIONAL --build-jobs 8
@@ -62,6 +62,9 @@ $(addprefix test-,$(TB_REVISIONS)): test-%: $(TB_BUILD)/%/Vpuu_tb
 # unit benches of the engine, the front end and the back end
 .PHONY: unit
 unit:
+	$(MAKE) -C tests/unit/engine
+	$(MAKE) -C tests/unit/front_end
+	$(MAKE) -C tests/unit/front_end REVISION=final
 	$(MAKE) -C tests/unit/back_end
 
 cases:

@@ -7,6 +7,7 @@ import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import puu_model as model  # noqa: E402
@@ -67,12 +68,12 @@ def expected_pixels(beats, revision):
 def random_config(rng, steps):
     sine = [rng.randint(-32768, 32767) for _ in range(8)]
     cosine = [rng.randint(-32768, 32767) for _ in range(8)]
-    return model.Config(steps, rng.randint(0, 400), rng.randint(0, 65535), 0, sine, cosine)
+    return model.Config(steps, rng.randint(0, 400), rng.randint(0, 65535), rng.randint(0, 1), sine, cosine)
 
 
 def fringe_config(rng, steps):
     return model.fringe_config(steps, threshold=rng.randint(100, 3000),
-                               scale=rng.choice([256, 1024, 4096, 65535]))
+                               scale=rng.choice([16, 256, 1024, 4096, 65535]), select=rng.randint(0, 1))
 
 
 def random_stacks(rng, steps):

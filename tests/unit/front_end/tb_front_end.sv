@@ -41,7 +41,8 @@ module tb_front_end;
   int           tile_number;
   int           slowest_tile;
   logic         held_valid;
-  logic [27:0]  held_word;
+  logic [26:0]  held_word;
+  logic [26:0]  output_word;
 
   front_end dut (
     .core_clk      (core_clk),
@@ -60,6 +61,8 @@ module tb_front_end;
     .pix_last      (pix_last),
     .pix_error     (pix_error)
   );
+
+  assign output_word = {pix_error & pix_last, pix_last, pix_mask, pix_key, pix_phase};
 
   initial begin
     core_clk = 1'b0;
@@ -139,12 +142,12 @@ module tb_front_end;
         $display("ERROR pixel %0d: pix_valid fell before the transfer", received);
         failures <= failures + 1;
       end
-      if (held_valid && pix_valid && held_word != {pix_error & pix_last, pix_last, pix_mask, pix_key, pix_phase}) begin
+      if (held_valid && pix_valid && held_word != output_word) begin
         $display("ERROR pixel %0d: pixel changed before the transfer", received);
         failures <= failures + 1;
       end
       held_valid <= pix_valid && !pix_ready;
-      held_word <= {pix_error & pix_last, pix_last, pix_mask, pix_key, pix_phase};
+      held_word <= output_word;
 
       if (pix_valid && pix_ready) begin
         if (received >= pixel_count) begin
@@ -152,12 +155,12 @@ module tb_front_end;
           failures <= failures + 1;
         end else begin
           automatic logic [31:0] expected = pixels[received];
-          automatic logic [26:0] seen = {pix_error & pix_last, pix_last, pix_mask, pix_key, pix_phase};
-          if (seen != expected[26:0]) begin
+          if (output_word != expected[26:0]) begin
             if (failures < 20) begin
-              $display("ERROR tile %0d pixel %0d: phase %h key %0d mask %b last %b error %b, expected phase %h key %0d mask %b last %b error %b",
-                       received / 1024, received % 1024, pix_phase, pix_key, pix_mask, pix_last, pix_error & pix_last,
-                       expected[15:0], expected[23:16], expected[24], expected[25], expected[26]);
+              $display("ERROR tile %0d pixel %0d: phase %h key %0d mask %b last %b error %b", received / 1024,
+                       received % 1024, pix_phase, pix_key, pix_mask, pix_last, pix_error & pix_last);
+              $display("  expected phase %h key %0d mask %b last %b error %b", expected[15:0], expected[23:16],
+                       expected[24], expected[25], expected[26]);
             end
             failures <= failures + 1;
           end
