@@ -18,7 +18,7 @@ then fixed. Run names are those of the testbench.
      - serious
      - Each reset is synchronized into the other domain and holds both pointers at zero while it
        lasts. The host side closes the cut tile, and the core side drops to the tile boundary.
-     - resets, and the sign-off crossing check
+     - reset_core, reset_host, reset_sweep and reset_both, and the sign-off crossing check
    * - At five steps a tile whose TLAST comes one beat early shifts every later tile by eight samples,
        or leaves stale pixels unmasked. A step count of 0 or 9, or a two-beat configuration packet, has
        no defined outcome.
@@ -32,7 +32,7 @@ then fixed. Run names are those of the testbench.
      - serious
      - Two configuration banks and a bank tag on every pixel. A third packet waits with
        ``s_axis_tready`` low.
-     - config_changes
+     - config
    * - The PDV key ranks the noisiest pixel highest, and dispatch can start from a masked pixel (a
        saturated glint with modulation 0 and variance 0), so nothing in the tile is reached.
      - serious
@@ -61,12 +61,12 @@ then fixed. Run names are those of the testbench.
      - moderate
      - The bypass compares with the queue and with every write issued since the read's address was
        sampled.
-     - unwrap_order, with an assertion on the bypass
+     - unwrap, with an assertion on the bypass in the engine
    * - The normalizer maps (S, C) = (0, 3000) and (0, 300000) to the same vector, so modulation,
        threshold and quality lose their scale.
      - moderate
      - The shift count travels beside the CORDIC and rescales the modulation before the threshold.
-     - intensity
+     - unwrap
    * - The 6.0 ns stage budget ignores the scan flop's setup and clock-to-output (0.65 ns), and the
        SRAMs' ``A_WEN`` and ``A_MEN`` need 0.3 to 0.97 ns of setup, made worse by the early SRAM clock.
      - moderate
@@ -90,7 +90,7 @@ then fixed. Run names are those of the testbench.
        half-wave difference it leaves with the wrong wrap count.
      - minor
      - The start pixel is marked visited when unwrapping begins.
-     - unwrap_order
+     - unwrap
    * - The crossing bound of one core period becomes 40 ns in shift mode, over the specification's
        6.666 ns.
      - minor
@@ -100,11 +100,11 @@ then fixed. Run names are those of the testbench.
      - minor
      - Both resets are on the south edge.
      - floorplan check
-   * - A pixel's PDV output waits for the pixel 33 places later, so the last tile before the input
+   * - A pixel's PDV output waits for pixels that come later in the tile, so the last tile before the input
        goes idle never completes.
      - minor
      - The line buffer is flushed at the end of every tile.
-     - config_changes, last tile in the PDV mode followed by idle
+     - config, whose last tile is in the PDV mode and is followed by idle (final revision)
    * - After reset the output register is empty, and it loads only while ``m_axis_tready`` is high. A
        fabric that raises TREADY only after it sees TVALID, which AXI4-Stream allows, waits forever.
      - serious
@@ -116,11 +116,11 @@ then fixed. Run names are those of the testbench.
      - serious
      - Samples are unsigned and zero-extended to 17 bits before signed 17 x 16 multipliers, in the
        reference model too.
-     - intensity, with samples above 32767
+     - every run (the cases' samples reach 50,000), and the reference model's own check of this example
    * - A host reset of 3,000 core cycles lets the output mux unload the next tile into a FIFO held
        empty. Released after 200 beats, the host's first beat is beat 200, and a TLAST with TUSER low
        follows 312 beats later.
      - serious
      - While the host reset's copy in the core domain is active, the mux finishes dropping the cut
        tile but starts no other, so the stream restarts at a tile boundary.
-     - resets, with a host reset held across a tile boundary
+     - reset_host, with a host reset of 4,000 core cycles while tiles keep arriving

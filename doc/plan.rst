@@ -384,20 +384,37 @@ great deal.
 Size
 ----
 
-=====================================  ===============
-Unit                                   Cells, estimate
-=====================================  ===============
-ingest, gearbox, configuration         6,000
-eight lanes and lane sum               32,000
-CORDIC and quality                     9,000
-four engines                           43,000
-dispatch, output mux, FIFO, host side  4,000
-base, synthesized                      about 94,000
-PDV unit, final only                   about 8,000
-=====================================  ===============
+The plan's estimates and the first syntheses of the full design (slow corner, 6.666 ns, units kept as
+separate modules for the count) are below. Cells are counted without buffers and ties, as the
+sign-off size check counts them.
 
-The specification's totals of 97,000 and 105,000 cells are estimates too. The 17-bit sample operand adds
-one partial-product row to each multiplier, which is left inside the lanes' estimate until synthesis
-counts it. At the first synthesis we set LANES to come nearest 97,000 for the base, but never below 5.
-If the count is still off, the planned size is corrected in these documents in either direction, and
-nothing is added to reach it.
+=====================================  ===============  ============  =============
+Unit                                   Cells, estimate  Base          Final
+=====================================  ===============  ============  =============
+front end (ingest to quality, lanes)   47,000           38,681        53,628
+four engines                           43,000           53,812        53,160
+dispatch, output mux, FIFO, host side  4,000            5,970         6,278
+total                                  about 94,000     98,475        113,080
+=====================================  ===============  ============  =============
+
+The flat synthesis of the base, which goes to layout, has 97,763 such cells (103,230 with buffers and
+ties). The engines are larger than planned because the 1,024 visited flags, with their write enables
+and two lookup ports, take about 7,000 cells in each engine. The PDV unit is about 15,000 cells, not
+8,000. Its window needs the vertical difference of the row below the window, so the line buffer holds
+two rows and two pixels of look-ahead (97 phases) and adds 77 cycles of latency.
+
+LANES was set from a sweep of the base (same RTL, units kept apart):
+
+=====  ==============  ======================
+LANES  Cells           Cells with buffers
+=====  ==============  ======================
+5      88,953          94,254
+6      91,638          97,753
+7      95,094          101,008
+8      98,475          104,368
+=====  ==============  ======================
+
+Eight lanes come nearest 97,000 (1.5% over, against 2.0% under at seven), so LANES stays at 8. The
+specification's 97,000 for the base stands. Its 105,000 for the final revision is about 8% short of
+the measured 113,000, and the final revision lands about 20% above the base in cell area, not 8%. The
+outline is therefore sized from the final revision's area when it is frozen.
