@@ -45,12 +45,15 @@ all: build
 build: $(BUILD)/tb_async_fifo/tb $(BUILD)/tb_back_end/tb $(BUILD)/tb_tile_dispatch/tb
 
 $(BUILD)/tb_async_fifo/tb: tb_async_fifo.sv $(FIFO_SOURCES)
+	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module tb_async_fifo -Mdir $(@D) -o tb $^ > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; exit 1; }
 
 $(BUILD)/tb_back_end/tb: tb_back_end.sv $(BACK_END_SOURCES)
+	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module tb_back_end -Mdir $(@D) -o tb $^ > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; exit 1; }
 
 $(BUILD)/tb_tile_dispatch/tb: tb_tile_dispatch.sv $(DISPATCH_SOURCES)
+	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module tb_tile_dispatch -Mdir $(@D) -o tb $^ > $(@D).build.log 2>&1 || { tail -n 30 $(@D).build.log; exit 1; }
 
 clean:
