@@ -44,7 +44,8 @@ module cordic #(
   logic [SIDE_WIDTH-1:0] start_side;
 
   // Clock gate
-  assign cordic_enable = advance & (in_valid | (|valid[STAGES-1:0]));
+  // Open during reset, so a simulation that starts in reset clears the stages on the first clock edges
+  assign cordic_enable = advance & (in_valid | (|valid[STAGES-1:0])) | !rst_n;
 
   clock_gate u_clock_gate (
     .clk         (core_clk),

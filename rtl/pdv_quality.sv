@@ -179,9 +179,10 @@ module pdv_quality
     end
   end
 
+  // Open during reset, so a simulation that starts in reset clears the line buffer's control on the first edges
   clock_gate u_clock_gate (
     .clk         (core_clk),
-    .enable      (step),
+    .enable      (step | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pdv_clk)
   );

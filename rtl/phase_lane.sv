@@ -42,8 +42,9 @@ module phase_lane
   logic signed [24:0] cosine_high;
 
   // Lane clock
-  // One more edge after the last valid product clears the product register
-  assign lane_enable = advance & (sample_valid | valid_select | valid_partial | product_valid);
+  // One more edge after the last valid product clears the product register. The clock also runs during
+  // reset, so a simulation that starts in reset clears these flops on the first clock edges
+  assign lane_enable = advance & (sample_valid | valid_select | valid_partial | product_valid) | !rst_n;
 
   clock_gate u_clock_gate (
     .clk         (core_clk),

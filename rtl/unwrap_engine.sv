@@ -372,15 +372,13 @@ module unwrap_engine (
     link_write = 1'b0;
     link_address = word_of(link_pixel);
     link_write_data = {4{1'b0, link_next}};
-    link_write_mask = '0;
-    link_write_mask[12 * lane_of(link_pixel) +: 11] = '1;
+    link_write_mask = 48'h7ff << (12 * lane_of(link_pixel));
 
     quality_enable = 1'b0;
     quality_write = 1'b0;
     quality_address = word_of(wrap_pixel);
     quality_write_data = {4{8'd0, wrap_value}};
-    quality_write_mask = '0;
-    quality_write_mask[16 * lane_of(wrap_pixel) +: 8] = '1;
+    quality_write_mask = 64'hff << (16 * lane_of(wrap_pixel));
 
     phase_enable = 1'b0;
     phase_write = 1'b0;
