@@ -499,10 +499,17 @@ module puu_tb;
   endfunction
 
   // Scenarios
+  // From a random start the synchronized resets may already be low, so no reset edge reaches the
+  // registers and they clear only on the first clock edges. The port rules are judged from then on.
+  task automatic arm_after_first_edges();
+    repeat (2) @(posedge host_clk);
+    #0.3;
+    armed = 1;
+  endtask
+
   task automatic power_up();
     assert_reset(1, 1);
-    #1;
-    armed = 1;
+    arm_after_first_edges();
     #(RESET_NS + 40.0);
     release_reset(1, 1);
     last_reset_time = -1.0;
@@ -628,12 +635,13 @@ module puu_tb;
 
   // random start, then minimum-length resets alone and together
   task automatic run_reset_both();
+    realtime reset_start;
     ready_mode = READY_RANDOM;
     random_drive = 1;
     assert_reset(1, 1);
-    #1;
-    armed = 1;
-    #(RESET_NS - 21.0);
+    reset_start = $realtime;
+    arm_after_first_edges();
+    #(reset_start + RESET_NS - 20.0 - $realtime);
     random_drive = 0;
     #20.0;
     release_reset(1, 1);
