@@ -3,6 +3,7 @@
 #   make test        testbench on the RTL (both revisions)
 #   make synth       synthesis of the base revision
 #   make place       floorplan, power grid and placement
+#   make checks      four-state, floorplan and scan shift checks
 #   make signoff     every level from a clean checkout, then the sign-off command
 
 REVISION ?= base
@@ -17,6 +18,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
+include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/$(REVISION)
