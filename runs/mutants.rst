@@ -18,7 +18,7 @@ the PDV unit kept random values into the first tiles (7 of 40 random starts of r
 gates are now open during reset, as the engines' already were. The testbench also judged the port
 rules at the very first clock edge, before any reset could act, and now starts two host edges later.
 
-Result on commit 4f8b3a1 and later (base revision):
+Result on commit a8c5095 (base revision):
 
 ==========================  ========  ========  =========
 Draw                        Caught    Bar       Survived
