@@ -14,23 +14,53 @@ proc open_stage {name} {
     source $::rc_script
 }
 
+# Both corners, for the stages behind the clock tree. The SDC then times ports from the tree's mean arrival.
+proc open_stage_corners {name} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::build/$name.odb
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    source $::rc_script
+}
+
 proc write_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
 
-# Short report: area and, once cells are placed, slow-corner timing with ideal clocks
-proc report_stage {name {timing 0}} {
+# Markers in a congestion or DRC report of the router, none if it wrote no report
+proc marker_count {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+# Short report: area without fill and, once cells are placed, timing at every loaded corner. Extra figures
+# come as a dict.
+proc report_stage {name {timing 0} {figures {}}} {
     set report $::build/$name.rpt
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set stdcell_area 0.0
     set macro_area 0.0
+    set fill_cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            incr fill_cells
         } else {
             set stdcell_area [expr {$stdcell_area + $area}]
         }
@@ -43,11 +73,15 @@ proc report_stage {name {timing 0}} {
     set file [open $report w]
     puts $file "stage $name"
     puts $file [format "instances %d" [llength [$block getInsts]]]
+    puts $file [format "cells_without_fill %d" [expr {[llength [$block getInsts]] - $fill_cells}]]
     puts $file [format "core_area_um2 %.0f" [expr {[$core dx] * [$core dy] / 1e6}]]
     puts $file [format "macro_area_um2 %.0f" $macro_area]
     puts $file [format "row_area_um2 %.0f" $row_area]
     puts $file [format "stdcell_area_um2 %.0f" $stdcell_area]
     puts $file [format "utilization_pct %.1f" [expr {100.0 * $stdcell_area / $row_area}]]
+    dict for {key value} $figures {
+        puts $file "$key $value"
+    }
     if {$timing} {
         puts $file [format "worst_slack_ns %.3f" [sta::worst_slack -max]]
         puts $file [format "tns_ns %.3f" [sta::total_negative_slack -max]]

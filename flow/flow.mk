@@ -7,9 +7,11 @@ SDC_FUNC = constraints/puu_func.sdc
 SDC_FILES = constraints/common.sdc constraints/puu_func.sdc constraints/puu_shift.sdc
 FLOW_SHARED = flow/settings.tcl flow/common.tcl
 
-.PHONY: place FORCE
+.PHONY: place route gds FORCE
 
 place: $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.png
+route: $(STAGE_DIR)/5_3_route.def
+gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their sums and is
 # replaced only when they differ.
@@ -30,21 +32,45 @@ stage_input_3_1_global_place = $(STAGE_DIR)/2_7_pdn.odb
 stage_input_3_2_scan_stitch = $(STAGE_DIR)/3_1_global_place.odb
 stage_input_3_3_resize = $(STAGE_DIR)/3_2_scan_stitch.odb
 stage_input_3_place = $(STAGE_DIR)/3_3_resize.odb
+stage_input_4_1_cts = $(STAGE_DIR)/3_place.odb
+stage_input_4_2_repair = $(STAGE_DIR)/4_1_cts.odb
+stage_input_5_1_global_route = $(STAGE_DIR)/4_2_repair.odb
+stage_input_5_2_fill = $(STAGE_DIR)/5_1_global_route.odb
+stage_input_5_3_route = $(STAGE_DIR)/5_2_fill.odb
+stage_input_6_final = $(STAGE_DIR)/5_3_route.odb
 
 .SECONDEXPANSION:
 LAYOUT_STAGES = 2_1_floorplan 2_2_scan_swap 2_3_macros 2_4_pins 2_5_keepout 2_6_taps 2_7_pdn \
-	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place
+	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place \
+	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 6_final
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$*) FORCE
 	$(call content_stamp,flow/$*.tcl $(FLOW_SHARED) $(SDC_FILES) $(stage_input_$*))
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.odb): $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.stamp
+	@date +%s > $(STAGE_DIR)/$*.start
 	BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC_FUNC) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
-	@cat $(STAGE_DIR)/$*.rpt | head -12
+	@echo "runtime_s $$(( $$(date +%s) - $$(cat $(STAGE_DIR)/$*.start) ))" >> $(STAGE_DIR)/$*.rpt
+	@rm -f $(STAGE_DIR)/$*.start
+	@sed -n '/^max_delay/q;p' $(STAGE_DIR)/$*.rpt
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.def): $(STAGE_DIR)/%.def: $(STAGE_DIR)/%.odb ;
 
-$(STAGE_DIR)/3_place.png: $(STAGE_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1 \
-		|| { tail -20 $(STAGE_DIR)/picture.log; exit 1; }
+$(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/$*_picture.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/$*_picture.log; exit 1; }
+
+# GDS, with the kit's layouts of the cells and SRAMs in place of their abstracts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+GDS_LAYOUTS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def flow/gds.py
+	python3 flow/gds.py def_file=$< gds_file=$@ map_file=$(PLATFORM_DIR)/sg13g2.map \
+		lef_files="$(GDS_LEF_FILES)" layouts="$(GDS_LAYOUTS)" > $(STAGE_DIR)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/6_final_gds.log; exit 1; }
+	@tail -1 $(STAGE_DIR)/6_final_gds.log

@@ -13,6 +13,10 @@ set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
 set site CoreSite
 
@@ -64,3 +68,25 @@ set dont_use_cells {
     sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn_* sg13g2_einvn_*
 }
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well, so no cluster may be larger.
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.25
+# Three levels put the SRAM clock pins about 0.5 ns ahead of the engine registers at the slow corner.
+set sram_clock_lift 3
+
+# Timing repair after the tree
+set setup_margin 0.0
+set hold_margin 0.08
+
+# Global routing
+# Capacity cuts by layer. Metal1 is mostly cell pins and rails. The macro gaps carry every north-south wire,
+# so Metal2 and Metal4 keep nearly all their tracks there: cuts of 0.65 and 0.15 overflowed by 7,000 tracks.
+set routing_adjustments {Metal1 0.5 Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+
+# Antennas and fill
+set diode_cell sg13g2_antennanp
+# Decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,19 @@
+# Final database
+
+source flow/common.tcl
+open_stage_corners 5_3_route
+
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $build/6_final_antenna.rpt]
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 6_final 1 [list drc_markers [marker_count $build/5_3_route_drc.rpt] antenna_violations $antennas]
+report_clock_skew -digits 3 >> $build/6_final.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_final.rpt
