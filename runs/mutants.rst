@@ -38,3 +38,17 @@ Survivors, each to get a better test:
   bench covers five, three and two lanes.
 * ``unwrap_engine``, engine 0: ``beat_staged`` without its reset. A core reset while engine 0 holds a
   stalled unload beat would show it.
+
+Final revision, same commit:
+
+==========================  ========  ========  =========
+Draw                        Caught    Bar       Survived
+==========================  ========  ========  =========
+all modules (30)            27        26        3
+control logic (20)          17        14        3
+==========================  ========  ========  =========
+
+Besides the base revision's survivors (the visited flags' reset, the engine 3 unload flag, the gearbox
+chunk counter and engine 0's staged beat), two lost resets in the PDV unit survive:
+``window_pixel`` and ``in_last``. The reset runs return the configuration to the standard one, so no
+PDV tile follows a reset from a random state in the testbench yet.

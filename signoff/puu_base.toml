@@ -25,3 +25,31 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched and scan_out is driven in the layout, after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "in the scan modes test_mode bypasses the reset synchronizers and the pins drive the registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage*"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when sampled"
