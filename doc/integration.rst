@@ -1,7 +1,7 @@
 Yarmouth-PUU integration notes
 ==============================
 
-The PUU is delivered as one hard block in IHP SG13G2, 2,464 x 1,760 um, with its core clock at 150 MHz and
+The PUU is delivered as one hard block in IHP SG13G2, 2,460 x 1,760 um, with its core clock at 150 MHz and
 its host clock at 100 MHz. The base and final revisions share the outline, the keep-out and every pin, so
 one can replace the other without touching the top level. The base revision is the one to use until the
 PDV quality's correlation with the reference unwrapper is approved. Port behaviour is defined in the
@@ -40,7 +40,7 @@ is allowed and its effect on the two streams is given in the interface specifica
 Keep-out and layers
 -------------------
 
-The north-east corner, x 2,114 to 2,464 and y 1,410 to 1,760, is kept free for the chip's process
+The north-east corner, x 2,110 to 2,460 and y 1,410 to 1,760, is kept free for the chip's process
 monitor. The block places no cells or macros there and routes no signal or power on Metal1 to TopMetal1
 there. The LEF abstract has no obstruction over it.
 
@@ -54,8 +54,8 @@ Pins
 Pins                                    Edge   Layer   Placement
 ======================================  =====  ======  ======================================================
 ``s_axis_*`` (132)                      west   Metal3  y 1,100 to 1,740
-``m_axis_*`` (68), ``host_clk``         east   Metal3  below the keep-out, centred near y 700
-clock, resets, scan and test (21)       south  Metal2  x 784 to 844, between two SRAMs of the south row
+``m_axis_*`` (68), ``host_clk``         east   Metal3  y 500 to 1,390, below the keep-out
+clock, resets, scan and test (21)       south  Metal2  in the two gaps between engine 0's SRAMs
 ======================================  =====  ======  ======================================================
 
 The south group is ``core_clk``, ``core_rst_n``, ``host_rst_n``, ``scan_en``, ``test_mode``,

@@ -270,16 +270,20 @@ standard-cell area at 57%, 1.80 / 0.57       3.16
 sum                                          4.31
 ===========================================  ==========
 
-At 1.4 : 1 that is 2,457 x 1,755 um, which we round up to 2,464 x 1,760 um (4.34 mm2, exactly 1.4 : 1).
-With this outline the base starts at 1.80 / 3.185 = 56.5% and the final at 1.95 / 3.185 = 61.3%. The
-core is the whole outline, with no power ring, because the grid is fed from above.
+At 1.4 : 1 that is 2,457 x 1,755 um, which we round to 2,460 x 1,760 um (4.33 mm2). With this outline
+the estimates give the base 1.80 / 3.18 = 56.6% and the final 1.95 / 3.18 = 61.3%. The core is the
+whole outline less a margin of one row, with no power ring, because the grid is fed from above.
+
+The first placements measured 1.74 mm2 of cells for the base (56.2% of the rows) and 2.10 mm2 for the
+final revision (67.8%), because the PDV unit is about twice its estimate (see Size). The outline is
+frozen from these measured areas, not from the estimates above.
 
 Each engine's three macros form one row, so that the engine's logic sits along its own macros' pins. The
 phase, quality-and-wrap and link macros sit west to east with 60 um gaps, so the link
 and quality-and-wrap macros are adjacent and the engine's select logic sits at their junction. A row is
-784.48 + 784.48 + 596.48 + 2 x 60 = 2,285 um long. That is longer than the 2,114 um that the keep-out
+784.48 + 784.48 + 596.48 + 2 x 60 = 2,285 um long. That is longer than the 2,110 um that the keep-out
 leaves at the north edge, so no row can sit there. The front end, which is logic only, takes the north
-of the die and wraps round the keep-out, and the 179 um beyond the rows' east ends becomes the east
+of the die and wraps round the keep-out, and the 175 um beyond the rows' east ends becomes the east
 column.
 
 =============================  =======  =======  ===========================================================
@@ -300,9 +304,9 @@ engine 3 row, R0 (pins down)   956.3    1,075.1  engine 3's SRAMs
 front end                      1,075.1  1,760    ingest and gearbox at the west edge, then lanes, lane sum,
                                                  CORDIC and quality towards the east, with the PDV unit
                                                  beside quality
-east column, x 2,285 to 2,464  0        1,410    dispatch, output mux, FIFO and host registers, the load and
+east column, x 2,285 to 2,460  0        1,410    dispatch, output mux, FIFO and host registers, the load and
                                                  unload buses, the host pins
-keep-out, x 2,114 to 2,464     1,410    1,760    placement blockage, and routing blockage on Metal1 to
+keep-out, x 2,110 to 2,460     1,410    1,760    placement blockage, and routing blockage on Metal1 to
                                                  TopMetal1
 =============================  =======  =======  ===========================================================
 
