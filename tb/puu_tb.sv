@@ -3,9 +3,9 @@
 
 module puu_tb;
 
-  localparam int IN_DEPTH = 40000;
-  localparam int OUT_DEPTH = 32800;
-  localparam int MAX_TILES = 64;
+  localparam int IN_DEPTH = 48000;
+  localparam int OUT_DEPTH = 49200;
+  localparam int MAX_TILES = 96;
   localparam int MAX_SEGMENTS = 64;
   localparam int TILE_BEATS = 512;
   localparam logic [63:0] CLOSING_BEAT = 64'h0100_0000_0100_0000;
@@ -261,6 +261,7 @@ module puu_tb;
   int next_candidate = 0;
   int tiles_whole = 0;
   int tiles_closed = 0;
+  int tiles_since_core_reset = 0;
   real last_tile_end_time = 0.0;
   real last_tile_start_time = 0.0;
   real last_core_reset_time = -1.0;
@@ -319,6 +320,8 @@ module puu_tb;
     if (count == TILE_BEATS && tile >= 0 && prefix_matches(tile, TILE_BEATS)) begin
       accept_tile(tile, 1);
       tiles_whole++;
+      if (partial_start_time > last_core_reset_time)
+        tiles_since_core_reset++;
       return;
     end
     if (partial[count - 1] === {1'b1, CLOSING_BEAT} && count > 1 && last_core_reset_time > last_tile_end_time) begin
@@ -416,6 +419,7 @@ module puu_tb;
     if (core) begin
       core_rst_n = 0;
       last_core_reset_time = $realtime;
+      tiles_since_core_reset = 0;
       core_floor = segment_tile[current_segment + 1];
     end
     if (host) begin
@@ -587,6 +591,16 @@ module puu_tb;
     wait (next_candidate > core_floor);
     wait_beat_in_tile(511);
     reset_pulse(1, 0, RESET_NS);
+
+    // The n-th tile after a core reset goes to engine n mod 4. We stop the host in that tile until the
+    // FIFO is full and every engine's unload is stalled, then reset with the engine's beats staged.
+    for (int engine = 0; engine < 4; engine++) begin
+      wait (tiles_since_core_reset == engine && tile_position == 100);
+      ready_mode = READY_LOW;
+      core_cycles(1500);
+      reset_pulse(1, 0, RESET_NS);
+      ready_mode = READY_ALWAYS;
+    end
     end_segments();
   endtask
 

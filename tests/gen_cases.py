@@ -217,6 +217,13 @@ def aperture_tile(rng, steps, mask_pixel, peak=20000, low=30, noise=30):
     return stacks_from(phase, amplitude, steps, 30000, noise=noise, rng=rng)
 
 
+def moat(x, y, left, top, size=4, width=2):
+    """A masked frame around the size x size block at (left, top), clipped at the tile's edges."""
+    inside = left <= x < left + size and top <= y < top + size
+    around = left - width <= x < left + size + width and top - width <= y < top + size + width
+    return around and not inside
+
+
 def case_masks():
     rng = random.Random(4)
     segments = []
@@ -231,6 +238,13 @@ def case_masks():
             ring = 6 <= math.sqrt((x - 24) ** 2 + (y - 24) ** 2) <= 7.5
             return r2 > 15.5 ** 2 or r2 < 4 ** 2 or ring
         beats += beats_of(aperture_tile(rng, 4, aperture))
+
+        # Islands of whole 2x2 blocks in the next three tiles, so that every engine unloads
+        # unreached pixels at all four places of a block in either quality select
+        for large, small in (((4, 22), (20, 6)), ((24, 4), (2, 26)), ((28, 26), (24, 30))):
+            def islands(x, y, large=large, small=small):
+                return moat(x, y, *large) or moat(x, y, *small, size=2)
+            beats += beats_of(aperture_tile(rng, 4, islands))
 
         # first rows masked but smooth, the rest noisy, so the best keys sit on masked pixels
         smooth_masked = aperture_tile(rng, 4, lambda x, y: y < 3, low=1000, noise=0)
@@ -314,7 +328,7 @@ def case_resets():
     sparse = model.fringe_config(4, threshold=3000, scale=900)
     segments = []
     tag = 0
-    for index in range(24):
+    for index in range(32):
         if index % 4 == 3:
             # reset configuration: four steps, nothing masked
             beats = beats_of(smooth_tile(rng, 4, peak=9000))
