@@ -4,6 +4,7 @@
 #   make synth       synthesis of the base revision
 #   make place       floorplan, power grid and placement
 #   make checks      four-state, floorplan and scan shift checks
+#   make equiv       the flow's last netlist proved equal to the RTL
 #   make signoff     every level from a clean checkout, then the sign-off command
 
 REVISION ?= base
@@ -19,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
 include tools/checks.mk
+include tools/equiv.mk
 
 clean:
 	rm -rf $(BUILD)/$(REVISION)
