@@ -3,6 +3,7 @@
 source flow/common.tcl
 open_stage 3_3_resize
 
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
     puts "[$inst getName]: clock from [$net getName], $level levels up"
 }
 
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,7 @@ report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
+join_regions
 detailed_placement
 check_placement -verbose
 

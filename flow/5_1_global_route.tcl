@@ -23,6 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 

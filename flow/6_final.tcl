@@ -14,6 +14,20 @@ write_verilog $build/6_final.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing sees the extracted wires only once they come back as SPEF.
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
 report_stage 6_final 1 [list drc_markers [marker_count $build/5_3_route_drc.rpt] antenna_violations $antennas]
 report_clock_skew -digits 3 >> $build/6_final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_final.rpt
+
+# Setup and hold by corner
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        set stream [open $build/6_final.rpt a]
+        puts $stream "corner $corner $delay"
+        close $stream
+        report_checks -path_delay $delay -corner $corner -group_path_count 5 -format end >> $build/6_final.rpt
+    }
+}

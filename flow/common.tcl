@@ -3,7 +3,8 @@
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
-set_thread_count 8
+# Runs of both revisions side by side take fewer threads each
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 proc open_stage {name} {
     foreach lib $::slow_libs {
@@ -92,4 +93,53 @@ proc report_stage {name {timing 0} {figures {}}} {
         report_checks -path_delay max -group_path_count 10 -format end >> $report
         report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $report
     }
+}
+
+# Cells added by buffering, repair or the clock tree join no group, or their driver's, and the placer keeps
+# them out of every other region. Before each legalization, every such cell and every buffer or inverter
+# joins the region under it, or the nearest one if it landed in a channel or halo.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$boxes eq {}} {
+        return
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set group [$inst getGroup]
+        if {$group ne "NULL" && ![regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance Inf
+        foreach box $boxes {
+            lassign $box candidate left bottom right top
+            set dx [expr {max(0, max($left - $x, $x - $right))}]
+            set dy [expr {max(0, max($bottom - $y, $y - $top))}]
+            if {$dx + $dy < $best_distance} {
+                set best $candidate
+                set best_distance [expr {$dx + $dy}]
+            }
+        }
+        if {$group eq $best} {
+            continue
+        }
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        $best addInst $inst
+        incr joined
+    }
+    puts "join_regions: $joined cells moved to the region under them"
 }

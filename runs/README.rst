@@ -52,3 +52,25 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 
      - 118,656 (114,009 without buffers)
      - 
+   * - `routing_closure <routing_closure.rst>`_
+     - 9efd558 and the run's flow
+     - base
+     - global routing (detailed routing in a scratch copy without the overflow gate)
+     - -0.870 extracted (-0.826 at global route)
+     - -32.1 extracted
+     - +0.14 slow, +0.05 fast, extracted
+     - 1 edge
+     - 0 (scratch route)
+     - 119,787 at global route
+     - 59.1%
+   * - `routing_closure <routing_closure.rst>`_
+     - 9efd558 and the run's flow
+     - final
+     - global routing (detailed routing in a scratch copy without the overflow gate)
+     - -1.858 extracted (+0.061 at global route)
+     - -17.3 extracted
+     - +0.05 slow, +0.02 fast, extracted
+     - 1 edge
+     - 0 (scratch route)
+     - 137,427 at global route
+     - 71.0%
