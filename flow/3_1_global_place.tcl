@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
 # selects) would pull whole units into one.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
+    if {[regexp {^gen_engine\[(\d)\]\.u_engine\.unload_(data|valid|last|error)\M} $name -> engine]} {
+        return [expr {$engine < 2 ? "unload_a" : "unload_b"}]
+    }
     if {[regexp {^gen_engine\[(\d)\]\.} $name -> engine]} {
         return [expr {$engine < 2 ? "band_a" : "band_b"}]
     }
@@ -54,9 +57,43 @@ foreach inst [$block getInsts] {
     set name [unit_of [$inst getName]]
     if {$name ne "" && ![[$inst getMaster] isBlock]} {
         dict set unit $inst $name
-        lappend queue $inst
+        if {![string match unload_* $name]} {
+            lappend queue $inst
+        }
     }
 }
+
+# Output mux cone
+# The unload mux in front of the output registers carries no module name, and the search below split it
+# between the two bands, whose nets then crossed both middle macro rows through the link channels. The
+# whole cone, back to the registers that feed it, goes to the east column.
+set cone {}
+foreach inst [$block getInsts] {
+    if {[string match u_output_mux.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend cone $inst
+    }
+}
+for {set head 0} {$head < [llength $cone]} {incr head} {
+    foreach iterm [[lindex $cone $head] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set next [$driver getInst]
+        set master [$next getMaster]
+        if {[dict exists $unit $next] || [$master isBlock] || [$master isSequential]} {
+            continue
+        }
+        dict set unit $next east_middle
+        lappend cone $next
+        lappend queue $next
+    }
+}
+puts "output mux cone: [llength $cone] cells"
 for {set head 0} {$head < [llength $queue]} {incr head} {
     set inst [lindex $queue $head]
     set name [dict get $unit $inst]
@@ -106,11 +143,16 @@ foreach inst [$block getInsts] {
 # north of engine 3's row, so that nothing but the east column's buses crosses a macro row. The placer
 # spreads a region over the bounding box of its boxes, so each region is one rectangle, and the macro
 # rows and their channels lie outside all of them. The placer closes a region to every cell outside its
-# group, so cells added later join a region before each legalization.
+# group, so cells added later join a region before each legalization. The engines' unload registers sit
+# in a strip at the east end of their band, next to the output mux, so that the long wires are on the
+# register inputs and the mux sees short ones.
 set east_reach [expr {$east_column - round(300.0 * $dbu)}]
+set unload_left [expr {[$core xMax] - round($unload_width * $dbu)}]
 set regions [dict create \
-    band_a [list [$core xMin] $row_top(0) [$core xMax] $row_bottom(1)] \
-    band_b [list [$core xMin] $row_top(2) [$core xMax] $row_bottom(3)] \
+    band_a [list [$core xMin] $row_top(0) $unload_left $row_bottom(1)] \
+    unload_a [list $unload_left $row_top(0) [$core xMax] $row_bottom(1)] \
+    band_b [list [$core xMin] $row_top(2) $unload_left $row_bottom(3)] \
+    unload_b [list $unload_left $row_top(2) [$core xMax] $row_bottom(3)] \
     east_middle [list $east_column $row_bottom(1) [$core xMax] $row_top(2)] \
     east_north [list $east_reach $row_bottom(3) [$core xMax] [$core yMax]] \
     front_end [list [$core xMin] $row_top(3) $east_reach [$core yMax]]]

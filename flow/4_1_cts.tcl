@@ -18,16 +18,34 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm A_CLK]
     set net [$clock_pin getNet]
-    for {set level 0} {$level < $sram_clock_lift} {incr level} {
+    set target $net
+    set target_level 0
+    set inverted 0
+    # The tree may be built of inverters, so the pin only moves to a net of the true clock's polarity,
+    # one level further up where that is needed. An inverted clock cost 3.3 ns on the read paths.
+    for {set level 1} {$level <= $sram_clock_lift + 1} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
             break
         }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            break
+        }
         set net [[[$driver getInst] findITerm A] getNet]
+        if {!$inverted} {
+            set target $net
+            set target_level $level
+            if {$level >= $sram_clock_lift} {
+                break
+            }
+        }
     }
     $clock_pin disconnect
-    $clock_pin connect $net
-    puts "[$inst getName]: clock from [$net getName], $level levels up"
+    $clock_pin connect $target
+    puts "[$inst getName]: clock from [$target getName], $target_level levels up"
 }
 
 join_regions

@@ -4,7 +4,7 @@ source flow/common.tcl
 open_stage_corners 4_2_repair
 set_dont_use $dont_use_cells
 
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set_routing_layers -signal [lindex $routing_layers 0]-[lindex $routing_layers end]
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -13,9 +13,9 @@ if {$overflow > 0} {
     error "global route overflows on $overflow gcell edges, see $build/5_1_congestion.rpt"
 }
 
-set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
+set_routing_layers -signal [lindex $routing_layers 0]-[lindex $routing_layers end]
 detailed_route -output_drc $build/5_3_route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers end] \
     -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $build/5_3_route_antenna.rpt]
 

@@ -29,6 +29,9 @@ set core_margin_y 3.78
 # Routing layers and tracks
 # The kit's own track pattern misses the cell pins, so every signal layer gets the pin grid.
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Wires start on Metal2, as in the kit's reference flow. Metal1 keeps the rails and cell pins, and its few
+# free tracks were where the last gcell edges overflowed.
+set routing_layers {Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
@@ -63,6 +66,7 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set max_wire_length 1000
+set unload_width 80.0
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll*
@@ -82,9 +86,9 @@ set setup_margin 0.0
 set hold_margin 0.08
 
 # Global routing
-# Capacity cuts by layer. Metal1 is mostly cell pins and rails. The macro gaps carry every north-south wire,
-# so Metal2 and Metal4 keep nearly all their tracks there: cuts of 0.65 and 0.15 overflowed by 7,000 tracks.
-set routing_adjustments {Metal1 0.5 Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+# Capacity cuts by layer. The macro gaps carry every north-south wire, so Metal2 and Metal4 keep nearly all
+# their tracks there: cuts of 0.65 and 0.15 overflowed by 7,000 tracks.
+set routing_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 
 # Antennas and fill
 set diode_cell sg13g2_antennanp

@@ -74,3 +74,25 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 0 (scratch route)
      - 137,427 at global route
      - 71.0%
+   * - `routing_closure <routing_closure.rst>`_ (overflow and unload timing)
+     - c4b3ebe and the run's flow
+     - base
+     - GDS
+     - -0.537 extracted (-0.470 at global route)
+     - -17.3 extracted
+     - +0.17 slow, +0.07 fast, extracted
+     - 0
+     - 0
+     - 120,799 at global route
+     - 59.4%
+   * - `routing_closure <routing_closure.rst>`_ (overflow and unload timing)
+     - c4b3ebe and the run's flow
+     - final
+     - GDS
+     - -0.796 extracted (-0.736 at global route)
+     - -58.3 extracted
+     - +0.12 slow, +0.04 fast, extracted
+     - 0
+     - 0
+     - 137,970 at global route
+     - 71.0%

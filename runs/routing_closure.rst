@@ -101,18 +101,18 @@ try.
 Tried and dropped
 -----------------
 
-========================================================  ==========  =========================
-Change, base revision, at global route                    Overflow    WNS (ns)
-========================================================  ==========  =========================
-regions of several boxes, no routability-driven placement 130         -0.521
-the same, pin-side halo 12 um in place of 20 um           140         -0.700
-the same, routability-driven placement                    1           -1.591 (reset recovery)
-one rectangle each, bands over their macro rows           94          -1.959
-adjustments 0.5, 0.3, 0.3, 0.15, 0.15 (Metal1 to Metal5)  16          not read
-Metal1 adjustment 0.3                                     1           not read
-half-density blockages in front of every channel mouth    4           -0.594
-soft channel blockages through the halos                  15          -0.415
-========================================================  ==========  =========================
+==========================================================  ==========  =========================
+Change, base revision, at global route                      Overflow    WNS (ns)
+==========================================================  ==========  =========================
+regions of several boxes, no routability-driven placement   130         -0.521
+the same, pin-side halo 12 um in place of 20 um             140         -0.700
+the same, routability-driven placement                      1           -1.591 (reset recovery)
+one rectangle each, bands over their macro rows             94          -1.959
+adjustments 0.5, 0.3, 0.3, 0.15, 0.15 (Metal1 to Metal5)    16          not read
+Metal1 adjustment 0.3                                       1           not read
+half-density blockages in front of every channel mouth      4           -0.594
+soft channel blockages through the halos                    15          -0.415
+==========================================================  ==========  =========================
 
 Single edges one track over come and go with small changes anywhere in the placement, so these figures
 say more about the margin left than about each change.
@@ -128,3 +128,126 @@ Still failing
   and Metal5 0). The first moderate set tried gave 16 edges.
 * The final revision fits only because its regions are near 70% full. Its front end reaches 76% at
   global placement.
+
+Overflow and unload timing
+==========================
+
+With the output mux placed as one piece next to the engines' unload registers, both revisions now pass
+the overflow gate, and ``make route`` and ``make gds`` run through. Detailed routing ends with no DRC
+marker and no antenna violation in either revision. Setup still misses at the slow corner, now inside the
+engines rather than on the output mux.
+
+Cause
+-----
+
+The overflowing edge at x 1,627 um and y 418 um lay in the pin-side halo of engine 1's quality macro,
+just west of the mouth of the channel to the link macro. The nets on it were not engine 1's. They ran
+from cells near x 1,310 um in band B, south through the link channels of both middle rows, and back west
+along the halo to cells at the same x in band A:
+
+::
+
+   _004720_: _092981_/Y (1311,707) band_b  ->  _092983_/A (1336,397) band_a
+   _021374_: _109635_/Y (1328,397) band_a  ->  _123115_/B1 (1331,684) band_b
+
+Both are stages of the unload mux, which picks one engine's ``unload_data`` for the output mux. Flat
+synthesis leaves that mux without a module name, so the search for each cell's unit gave its first
+stages to the bands of the engines that feed it, and the stage that joins the two bands to whichever
+band reached it first. The whole mux was therefore built in the middle of the bands, about 1 mm west of
+the output registers, with every bit crossing two macro rows. The same mux was the long unload path in
+the final revision's extracted timing.
+
+Fix
+---
+
+Global placement now traces the cone in front of every ``u_output_mux`` register back to the registers
+that feed it (828 cells in the final revision) and puts it in the east middle region. The engines'
+``unload_data``, ``unload_valid``, ``unload_last`` and ``unload_error`` registers get a strip of their
+own, 80 um wide, at the east end of their band (``unload_a`` and ``unload_b``, 134 registers each), so the
+long wires are now on the register inputs and the mux sees short ones.
+
+Two more changes were needed once the placement moved.
+
+* The final revision's clock tree came out of the new placement built from inverters, and the SRAM clock
+  lift, which climbs three levels up the tree, handed every SRAM the inverted clock. Global route timing
+  fell to -2.987 ns on engine 2's read paths (``u_link_memory.u_macro/A_DOUT[16]`` to ``link_data[16]``,
+  launched from ``core_clk'``). The lift now counts inverters and only moves a pin to a net of the true
+  polarity, one level further up if needed. Nine SRAMs go up three levels and three go up two.
+* The final revision then overflowed on a different single edge, in band B at x 2,059 um and y 864 um,
+  again on Metal1 (``1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks``).
+  Signal routing now starts on Metal2, as the kit's reference flow does, and Metal1 keeps the rails and
+  cell pins. Its capacity cut is gone with it.
+
+Results
+-------
+
+Slow corner for setup, both corners for hold. "Before" is the previous section's state, whose routed
+figures came from a scratch copy without the gate. "After" is the committed flow through ``make gds``,
+with both revisions run side by side at six threads each. The final revision, run again alone at eight
+threads, gave the same global route and routed with no marker.
+
+===============================  ===========  ==========  ============  ===========
+Figure                           base before  base after  final before  final after
+===============================  ===========  ==========  ============  ===========
+overflowing gcell edges          1            0           1             0
+global route WNS (ns)            -0.826       -0.470      +0.061        -0.736
+global route TNS (ns)            -100.1       -14.8       0             -6.4
+global route hold WNS (ns)       +0.040       +0.057      +0.070        +0.081
+router DRC markers               0            0           0             0
+antenna violations               0            0           0             0
+extracted WNS, slow (ns)         -0.870       -0.537      -1.858        -0.796
+extracted TNS, slow (ns)         -32.1        -17.3       -17.3         -58.3
+extracted WNS, fast (ns)         +2.64        +2.64       +2.70         +2.84
+extracted hold, slow (ns)        +0.14        +0.17       +0.05         +0.12
+extracted hold, fast (ns)        +0.05        +0.07       +0.02         +0.04
+worst output mux end, extracted  -0.87        +1.59       -1.86         +1.68
+cells at global route            119,787      120,799     137,427       137,970
+utilization at global route      59.1%        59.4%       71.0%         71.0%
+===============================  ===========  ==========  ============  ===========
+
+The output mux's registers now have at least 1.59 ns of slack on extracted wires in both revisions, and
+none of them fails. The worst extracted ends are inside the engines:
+
+::
+
+   base   gen_engine[0].u_engine.visited_h1/D             -0.54
+   base   gen_engine[3].u_engine.phase_data[32]/D         -0.47
+   base   u_dispatch.output_word[1]/D                     -0.42
+   base   u_front_end.u_lane_sum.chunk_delay[2]/RESET_B   -0.31  (recovery)
+   final  gen_engine[2].u_engine.visited_h1/D             -0.80
+   final  gen_engine[2].u_engine.push_h0/D                -0.68
+   final  gen_engine[2].u_engine.push_v0/D                -0.57
+
+Steps on the way, at global route unless marked:
+
+=============================================================  ===========  ===========
+Change                                                         base         final
+=============================================================  ===========  ===========
+mux cone and unload strips, Metal1 cut 0.5                     0 edges,     0 edges,
+                                                               -0.820 ns    -2.987 ns
+the same, routed by ``make route``, extracted                  -0.840 ns,   not judged
+                                                               TNS -44.1    (SRAM clock)
+polarity-aware SRAM clock lift                                 unchanged    1 edge,
+                                                                            -0.681 ns
+the same, scratch route without the gate, extracted            not run      -0.807 ns,
+                                                                            TNS -7.7
+Metal1 cut 0.45                                                0 edges,     1 edge (same),
+                                                               -0.440 ns    -0.671 ns
+routing from Metal2 (committed)                                0 edges,     0 edges,
+                                                               -0.470 ns    -0.736 ns
+=============================================================  ===========  ===========
+
+Still failing
+-------------
+
+* Setup at the slow corner on extracted wires: -0.54 ns in the base and -0.80 ns in the final, on the
+  visited-flag lookup and push logic inside the engines, on SRAM read data into ``phase_data``, and in
+  the base on one dispatch word and on front-end reset recovery. None of these was worked on here.
+* The final revision's extracted TNS rose from -17.3 ns to -58.3 ns while its WNS improved. The scratch
+  route of the step before (still routing on Metal1) gave -7.7 ns, so part of this may come from the
+  change of routing layers and part from run-to-run spread, which was not separated.
+* In the final revision the worst slacks at global route and after extraction now agree within 0.1 ns,
+  but the global route's TNS (-6.4 ns) is still far more optimistic than the extracted one.
+* The router warns that 2.3% (final) and 3.1% (base) of the die is above what detailed routing can fill.
+  Detailed routing cleared it here without a marker, but the margin is thin.
+* Sign-off checks (KLayout DRC, LVS) were not run on the new GDS.
