@@ -53,7 +53,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 118,656 (114,009 without buffers)
      - 
    * - `routing_closure <routing_closure.rst>`_
-     - 9efd558 and the run's flow
+     - c4b3ebe
      - base
      - global routing (detailed routing in a scratch copy without the overflow gate)
      - -0.870 extracted (-0.826 at global route)
@@ -64,7 +64,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 119,787 at global route
      - 59.1%
    * - `routing_closure <routing_closure.rst>`_
-     - 9efd558 and the run's flow
+     - c4b3ebe
      - final
      - global routing (detailed routing in a scratch copy without the overflow gate)
      - -1.858 extracted (+0.061 at global route)
@@ -75,7 +75,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 137,427 at global route
      - 71.0%
    * - `routing_closure <routing_closure.rst>`_ (overflow and unload timing)
-     - c4b3ebe and the run's flow
+     - 3e8d500
      - base
      - GDS
      - -0.537 extracted (-0.470 at global route)
@@ -86,7 +86,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 120,799 at global route
      - 59.4%
    * - `routing_closure <routing_closure.rst>`_ (overflow and unload timing)
-     - c4b3ebe and the run's flow
+     - 3e8d500
      - final
      - GDS
      - -0.796 extracted (-0.736 at global route)
@@ -96,3 +96,14 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 0
      - 137,970 at global route
      - 71.0%
+   * - `first_signoff <first_signoff.rst>`_
+     - 3e8d500
+     - base
+     - sign-off run
+     - -1.174 (sign-off, slow corner)
+     - -74.98
+     - met in function; -0.005 in the shift mode
+     - 0
+     - 0 (router); deck pending
+     - 120,819 without fill
+     - 59.4%
