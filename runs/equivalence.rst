@@ -40,3 +40,6 @@ A planted fault must fail. ``make equiv_bad`` turns the first two-input NAND of 
 base revision's netlist after fill it failed in 159 s, naming the changed cell (``_089746_``) as the
 suspect, and on ``1_synth.v`` in 115 s. Only a proof counts as a pass, so a run that ends with no answer
 fails.
+
+Routed netlists, commit 3e8d500: the final netlist of each revision (``6_final.v``, after detailed
+routing and fill) is proved equal to the RTL in the same way, base in 19 s and final in about 20 s.
