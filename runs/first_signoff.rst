@@ -2,8 +2,8 @@ First sign-off run of the base revision
 =======================================
 
 The first whole run of ``signoff run signoff/puu_base.toml`` was made on the routed base revision of
-commit 3e8d500 (flow of that commit, RTL of commit d01190c). The list below is the run's report as it
-stood when this record was written. The pending list of the time still named every layout check as
+commit 3e8d500 (flow of that commit, RTL of commit d01190c). The run took 55 minutes, most of it in the DRC deck, and its
+verdict was SIGNOFF FAIL. The pending list of the time still named every layout check as
 open, because no routed database had existed before, so the checks that passed are flagged there with
 "nothing fails under the pending row". Those rows are now removed.
 
@@ -24,7 +24,8 @@ sdc, constrained, exceptions    pass
 electrical                      open: 6 SRAM inputs over slew, 26 SRAM outputs over capacitance
 slack                           open: setup -1.17 ns, recovery -0.46 ns (functional, slow corner);
                                 removal -0.10 ns and hold -0.005 ns on host_rst_n paths (shift mode)
-drc                             not finished when this record was written
+drc                             open: 88 NBL.c, 336 NBL.d, 346 NW.b1 well-spacing errors where SRAM rows
+                                abut back to back (y 544) and along engine 3's row (y 998)
 ==============================  ==========================================================================
 
 Worst setup path at the slow corner:
@@ -45,3 +46,6 @@ a zero minimum input delay.
 Final revision, the layout checks of CI on commit 3e8d500: placement, macros, grid, routing and antenna
 pass, and slack is open at setup -0.69 ns (739 endpoints), recovery -0.22 ns, and in the shift mode
 removal -0.29 ns and hold -0.054 ns on host_rst_n paths.
+
+The run measured 115.5 mW on the workload's activity. The DRC errors are well-spacing rules between the
+SRAMs' own wells and buried n-layer where two macro rows abut, so the back-to-back rows need a small gap.
