@@ -17,6 +17,7 @@
     "rtl/push_queue.sv",
     "rtl/puu.sv",
     "rtl/quality.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/sample_gearbox.sv",
     "rtl/sram_256x48.sv",

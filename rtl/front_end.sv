@@ -6,6 +6,7 @@ module front_end
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -23,6 +24,13 @@ module front_end
 );
 
   localparam int SIDE_WIDTH = 9;
+
+  logic                                       ingest_rst_n;
+  logic                                       gearbox_rst_n;
+  logic [LANES-1:0]                           lane_rst_n;
+  logic                                       sum_rst_n;
+  logic                                       cordic_rst_n;
+  logic                                       quality_rst_n;
 
   logic                                       advance;
   config_t [1:0]                              bank_config;
@@ -64,9 +72,56 @@ module front_end
   logic [17:0]                                cordic_magnitude;
   logic [SIDE_WIDTH-1:0]                      cordic_side;
 
+  // Reset release, one register per unit
+  // The core reset reaches about 20,000 registers. Each unit takes it from its own release register, which
+  // the placer puts among that unit's registers, so the release path is one unit wide rather than the die.
+  reset_stage u_ingest_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ingest_rst_n)
+  );
+
+  reset_stage u_gearbox_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (gearbox_rst_n)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_reset
+    reset_stage u_lane_reset (
+      .clk       (core_clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (lane_rst_n[lane])
+    );
+  end
+
+  reset_stage u_sum_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (sum_rst_n)
+  );
+
+  reset_stage u_cordic_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cordic_rst_n)
+  );
+
+  reset_stage u_quality_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (quality_rst_n)
+  );
+
   ingest u_ingest (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (ingest_rst_n),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
@@ -87,7 +142,7 @@ module front_end
 
   sample_gearbox u_gearbox (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (gearbox_rst_n),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),
@@ -113,7 +168,7 @@ module front_end
       .LANE (lane)
     ) u_lane (
       .core_clk       (core_clk),
-      .rst_n          (rst_n),
+      .rst_n          (lane_rst_n[lane]),
       .scan_en        (scan_en),
       .advance        (advance),
       .sample_valid   (chunk_valid & chunk_lanes[lane]),
@@ -129,7 +184,7 @@ module front_end
 
   lane_sum u_lane_sum (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (sum_rst_n),
     .advance         (advance),
     .sine_products   (sine_products),
     .cosine_products (cosine_products),
@@ -152,7 +207,7 @@ module front_end
     .SIDE_WIDTH (SIDE_WIDTH)
   ) u_cordic (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (cordic_rst_n),
     .scan_en       (scan_en),
     .advance       (advance),
     .in_valid      (sum_valid),
@@ -167,7 +222,7 @@ module front_end
 
   quality u_quality (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (quality_rst_n),
     .scan_en        (scan_en),
     .advance        (advance),
     .in_valid       (cordic_valid),

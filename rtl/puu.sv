@@ -28,6 +28,9 @@ module puu (
   logic              host_reset_n;
   logic              core_reset_in_host_n;
   logic              host_reset_in_core_n;
+  logic              dispatch_reset_n;
+  logic [3:0]        engine_reset_n;
+  logic              output_reset_n;
 
   logic              pix_valid;
   logic              pix_ready;
@@ -94,11 +97,36 @@ module puu (
     .rst_n_out (host_reset_in_core_n)
   );
 
+  // Reset release for the units outside the front end, which has its own
+  reset_stage u_dispatch_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (dispatch_reset_n)
+  );
+
+  for (genvar index = 0; index < 4; index++) begin : gen_engine_reset
+    reset_stage u_engine_reset (
+      .clk       (core_clk),
+      .rst_n_in  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_n_out (engine_reset_n[index])
+    );
+  end
+
+  reset_stage u_output_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (output_reset_n)
+  );
+
   // Phase extraction
   front_end u_front_end (
     .core_clk      (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -115,7 +143,7 @@ module puu (
 
   tile_dispatch u_dispatch (
     .core_clk    (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (dispatch_reset_n),
     .pix_valid   (pix_valid),
     .pix_ready   (pix_ready),
     .pix_phase   (pix_phase),
@@ -140,7 +168,7 @@ module puu (
   for (genvar index = 0; index < 4; index++) begin : gen_engine
     unwrap_engine u_engine (
       .core_clk     (core_clk),
-      .rst_n        (core_reset_n),
+      .rst_n        (engine_reset_n[index]),
       .scan_en      (scan_en),
       .load_valid   (load_valid[index]),
       .load_ready   (load_ready[index]),
@@ -164,7 +192,7 @@ module puu (
   // Output
   output_mux u_output_mux (
     .core_clk          (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (output_reset_n),
     .host_reset_active (host_reset_active),
     .unload_valid      (unload_valid),
     .unload_ready      (unload_ready),
@@ -179,7 +207,7 @@ module puu (
   async_fifo u_fifo (
     .scan_en       (scan_en),
     .write_clk     (core_clk),
-    .write_rst_n   (core_reset_n),
+    .write_rst_n   (output_reset_n),
     .write_clear_n (host_reset_in_core_n),
     .write_valid   (fifo_write),
     .write_ready   (fifo_ready),

@@ -12,7 +12,7 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -W
           -DFUNCTIONAL
 
 REVISION ?= base
-UNITS := ingest.sv sample_gearbox.sv phase_lane.sv lane_sum.sv cordic.sv pdv_quality.sv quality.sv front_end.sv \
+UNITS := reset_stage.sv ingest.sv sample_gearbox.sv phase_lane.sv lane_sum.sv cordic.sv pdv_quality.sv quality.sv front_end.sv \
          clock_gate.sv
 SOURCES := $(addprefix $(RTL)/,$(UNITS)) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
 

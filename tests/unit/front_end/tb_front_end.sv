@@ -48,6 +48,7 @@ module tb_front_end;
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .test_mode     (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
