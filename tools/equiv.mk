@@ -3,7 +3,7 @@
 # Last netlist of the flow
 # Before 6_final.v exists, the netlist is written from the latest DEF after scan stitching, so that the
 # chains and the clock trees are part of the proof. NETLIST may also name a DEF.
-EQUIV_STAGES = 5_3_route 5_2_fill 5_1_global_route 4_2_repair 4_1_cts 3_place
+EQUIV_STAGES = 5_4_eco 5_3_route 5_2_fill 5_1_global_route 4_2_repair 4_1_cts 3_place
 NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REVISION)/6_final.v $(EQUIV_STAGES:%=$(BUILD)/$(REVISION)/%.def)) \
 	$(BUILD)/$(REVISION)/1_synth.v)
 
