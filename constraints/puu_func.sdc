@@ -35,8 +35,10 @@ set_input_delay {*}$host_outside -max [expr {0.25 * $host_period}] [get_ports ho
 set_input_delay {*}$host_outside -min 0.0 [get_ports host_rst_n]
 
 # Resets are asynchronous inputs. Each asserts at once and is released through reset_sync in both domains,
-# so the pin is bounded to one core period to every register, its copy in the other domain included.
-set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
+# so the pin is bounded to one core period to the synchronizers that take it, its copy in the other domain
+# included. Every other register gets its reset from a synchronizer.
+set reset_synchronizers [get_cells {u_core_reset.* u_host_reset.* u_core_reset_in_host.* u_host_reset_in_core.*}]
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}] -to $reset_synchronizers
 # Reset pins, asserted and released without relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 

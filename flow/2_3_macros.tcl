@@ -22,12 +22,14 @@ lassign [master_size $link_master] link_width
 
 # Rows, each on a whole number of cell rows
 # Engine 0 sits on the south edge, engines 1 and 2 back to back in the middle, engine 3 below the front end.
+# The gap between engines 1 and 2 comes out of band B, so engine 3 and the front end keep their place.
 set pair_offset [expr {ceil(($macro_height + $band_height) / $row_height) * $row_height}]
 set macro_rows [expr {ceil($macro_height / $row_height) * $row_height}]
+set pair_gap [expr {$pair_gap_rows * $row_height}]
 set row_y(0) $core_bottom
 set row_y(1) [expr {$row_y(0) + $pair_offset}]
-set row_y(2) [expr {$row_y(1) + $macro_rows}]
-set row_y(3) [expr {$row_y(2) + $pair_offset}]
+set row_y(2) [expr {$row_y(1) + $macro_rows + $pair_gap}]
+set row_y(3) [expr {$row_y(1) + $macro_rows + $pair_offset}]
 
 # Pins face the engine's logic band
 set row_orient(0) MX
@@ -76,14 +78,18 @@ foreach inst [$block getInsts] {
     puts [format "%-8s engine %d at %.2f %.2f %s" $role $engine $left $bottom $row_orient($engine)]
     incr placed
 
-    # Halo on the pin side only, where the SRAM pins are reached
+    # Halo on the pin side, where the SRAM pins are reached, and the wells' clearance on the other three
     set right [expr {$left + [$master getWidth] / double($dbu)}]
     set top [expr {$bottom + $macro_height}]
     if {$row_orient($engine) eq "MX"} {
         add_blockage $left $top $right [expr {$top + $pin_halo}] 0
+        add_blockage [expr {$left - $well_halo}] [expr {$bottom - $well_halo}] [expr {$right + $well_halo}] $bottom 0
     } else {
         add_blockage $left [expr {$bottom - $pin_halo}] $right $bottom 0
+        add_blockage [expr {$left - $well_halo}] $top [expr {$right + $well_halo}] [expr {$top + $well_halo}] 0
     }
+    add_blockage [expr {$left - $well_halo}] $bottom $left $top 0
+    add_blockage $right $bottom [expr {$right + $well_halo}] $top 0
 }
 if {$placed != 12} {
     error "placed $placed macros, expected 12"
@@ -93,8 +99,8 @@ if {$placed != 12} {
 foreach engine {0 1 2 3} {
     set bottom $row_y($engine)
     set top [expr {$bottom + $macro_height}]
-    add_blockage [expr {$column_x(phase) + $phase_width}] $bottom $column_x(quality) $top 1
-    add_blockage [expr {$column_x(quality) + $quality_width}] $bottom $column_x(link) $top 1
+    add_blockage [expr {$column_x(phase) + $phase_width + $well_halo}] $bottom [expr {$column_x(quality) - $well_halo}] $top 1
+    add_blockage [expr {$column_x(quality) + $quality_width + $well_halo}] $bottom [expr {$column_x(link) - $well_halo}] $top 1
 }
 
 write_stage 2_3_macros

@@ -54,8 +54,12 @@ set channel_margin 10.0
 set first_channel [list [expr {[lindex $edges 0 1] + $channel_margin}] [expr {[lindex $edges 1 0] - $channel_margin}]]
 set second_channel [list [expr {[lindex $edges 1 1] + $channel_margin}] [expr {[lindex $edges 2 0] - $channel_margin}]]
 
-set control_pins {core_rst_n scan_en core_clk test_mode host_rst_n}
+set control_pins {scan_en core_clk test_mode}
 place_edge_pins $control_pins south Metal2 {*}$first_channel $track_pitch_x
+
+# Resets at the south end of the east column, next to the four reset synchronizers and the FIFO that take
+# them, since both cross to the other domain there
+place_edge_pins {core_rst_n host_rst_n} south Metal2 {*}$reset_pin_span $track_pitch_x
 set scan_pins [concat [bus scan_in 8] [bus scan_out 8]]
 place_edge_pins $scan_pins south Metal2 {*}$second_channel $track_pitch_x
 

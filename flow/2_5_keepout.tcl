@@ -18,10 +18,12 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $left $bottom $right $top
 }
 
-# Rows end at the keep-out, so no rail runs into it
+# Rows end at the keep-out, so no rail runs into it. A rail is centred on its row's edge, so a row whose
+# top lies within half a rail of the keep-out ends there too.
+set rail_reach [expr {round($rail_width / 2.0 * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $bottom || [$box xMax] <= $left} {
+    if {[$box yMax] + $rail_reach <= $bottom || [$box xMax] <= $left} {
         continue
     }
     set site [$row getSite]

@@ -34,12 +34,19 @@ proc unit_of {name} {
     if {[regexp {^gen_engine\[(\d)\]\.} $name -> engine]} {
         return [expr {$engine < 2 ? "band_a" : "band_b"}]
     }
+    if {[regexp {^gen_engine_reset\[(\d)\]\.} $name -> engine]} {
+        return [expr {$engine < 2 ? "band_a" : "band_b"}]
+    }
+    if {[regexp {^u_(dispatch|output)_reset\.} $name]} {
+        return east_middle
+    }
     if {[string match u_front_end.* $name]} {
         return front_end
     }
-    # The core reset reaches every engine and the front end, so its synchronizer sits in the middle band.
-    if {[string match u_core_reset.* $name]} {
-        return band_b
+    # The four reset synchronizers sit beside the reset pins, in the corner east of engine 0's row. Each
+    # unit's own release register then carries the reset across the die on a full clock period.
+    if {[regexp {^u_(core_reset|host_reset|core_reset_in_host|host_reset_in_core)\.} $name]} {
+        return reset_corner
     }
     if {[regexp {^u_(dispatch|output_mux)\.} $name]} {
         return east_middle
@@ -155,6 +162,7 @@ set regions [dict create \
     unload_b [list $unload_left $row_top(2) [$core xMax] $row_bottom(3)] \
     east_middle [list $east_column $row_bottom(1) [$core xMax] $row_top(2)] \
     east_north [list $east_reach $row_bottom(3) [$core xMax] [$core yMax]] \
+    reset_corner [list $east_column [$core yMin] [$core xMax] $row_top(0)] \
     front_end [list [$core xMin] $row_top(3) $east_reach [$core yMax]]]
 dict for {name box} $regions {
     set region [odb::dbRegion_create $block $name]

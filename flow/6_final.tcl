@@ -1,7 +1,7 @@
 # Final database
 
 source flow/common.tcl
-open_stage_corners 5_3_route
+open_stage_corners 5_4_eco
 
 global_connect
 check_placement -verbose
@@ -12,13 +12,9 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# Timing sees the extracted wires only once they come back as SPEF.
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-report_stage 6_final 1 [list drc_markers [marker_count $build/5_3_route_drc.rpt] antenna_violations $antennas]
+# Timing on extracted wires, which it sees only once they come back as SPEF
+extracted_parasitics 6_final {slow fast}
+report_stage 6_final 1 [list drc_markers [marker_count $build/5_4_eco_drc.rpt] antenna_violations $antennas]
 report_clock_skew -digits 3 >> $build/6_final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_final.rpt
 

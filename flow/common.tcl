@@ -6,13 +6,21 @@ set sdc_file $::env(SDC_FILE)
 # Runs of both revisions side by side take fewer threads each
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
+# Settings that belong to one router rather than to OpenROAD stand in a hook of the tool set
+proc layout_hook {} {
+    if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+        source $::env(LAYOUT_HOOK)
+    }
+}
+
 proc open_stage {name} {
     foreach lib $::slow_libs {
         read_liberty $lib
     }
     read_db $::build/$name.odb
     read_sdc $::sdc_file
-    source $::rc_script
+    wire_rc slow
+    layout_hook
 }
 
 # Both corners, for the stages behind the clock tree. The SDC then times ports from the tree's mean arrival.
@@ -27,7 +35,52 @@ proc open_stage_corners {name} {
     read_db $::build/$name.odb
     set ::clock_tree_built 1
     read_sdc $::sdc_file
-    source $::rc_script
+    wire_rc slow fast
+    layout_hook
+}
+
+# Wire estimates: the platform's layer figures, with the capacitance of each corner and the cut resistance
+# that sign-off extracts with
+proc wire_rc {args} {
+    set stream [open $::rc_script]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach corner $args {
+        set scale [dict get $::corner_capacitance $corner]
+        set corner_option [expr {[llength $args] > 1 ? [list -corner $corner] : {}}]
+        foreach line $lines {
+            if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}] {*}$corner_option
+            } elseif {[regexp {^\s*set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+                set_wire_rc $kind -resistance $r -capacitance [expr {$c * $scale}] {*}$corner_option
+            }
+        }
+        dict for {layer ohms} $::cut_resistance {
+            if {$layer ne "Cont"} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] {*}$corner_option
+            }
+        }
+    }
+}
+
+# Extracted parasitics as sign-off reads them: one extraction with the cut resistances set, and a SPEF for
+# each corner whose capacitance unit carries the corner's factor
+proc extracted_parasitics {name corners} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::rcx_rules
+    set spef $::build/$name.spef
+    write_spef $spef
+    foreach corner $corners {
+        set scale [dict get $::corner_capacitance $corner]
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $::build/${name}_$corner.spef
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $::build/${name}_$corner.spef}]} {
+            error "no capacitance unit line in $spef"
+        }
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
 }
 
 proc write_stage {name} {

@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 STAGE_DIR = $(BUILD)/$(REVISION)
 SDC_FUNC = constraints/puu_func.sdc
 SDC_FILES = constraints/common.sdc constraints/puu_func.sdc constraints/puu_shift.sdc
-FLOW_SHARED = flow/settings.tcl flow/common.tcl
+FLOW_SHARED = flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: place route gds FORCE
 
@@ -37,12 +37,13 @@ stage_input_4_2_repair = $(STAGE_DIR)/4_1_cts.odb
 stage_input_5_1_global_route = $(STAGE_DIR)/4_2_repair.odb
 stage_input_5_2_fill = $(STAGE_DIR)/5_1_global_route.odb
 stage_input_5_3_route = $(STAGE_DIR)/5_2_fill.odb
-stage_input_6_final = $(STAGE_DIR)/5_3_route.odb
+stage_input_5_4_eco = $(STAGE_DIR)/5_3_route.odb
+stage_input_6_final = $(STAGE_DIR)/5_4_eco.odb
 
 .SECONDEXPANSION:
 LAYOUT_STAGES = 2_1_floorplan 2_2_scan_swap 2_3_macros 2_4_pins 2_5_keepout 2_6_taps 2_7_pdn \
 	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place \
-	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 6_final
+	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 5_4_eco 6_final
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$*) FORCE
 	$(call content_stamp,flow/$*.tcl $(FLOW_SHARED) $(SDC_FILES) $(stage_input_$*))

@@ -18,6 +18,12 @@ set fast_libs [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
+# Sign-off extracts with the technology LEF's cut resistances, which the database does not keep, and takes
+# the slow corner at 1.12 times the extracted capacitance and the fast one at 0.88. The platform's wire
+# estimates give vias a tenth of that resistance. Every timing step here uses the sign-off figures.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88}
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 
 # Floorplan
@@ -46,6 +52,11 @@ set link_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set macro_gap 60.0
 set band_height 300.0
 set pin_halo 20.0
+# The SRAMs' wells and buried n-layer reach close to their edges, and the kit wants 3.2 um of p-well
+# between buried n-layers of different nets (NBL.c) and 2.2 um to an n-well (NBL.d). Every side of a macro
+# therefore keeps this much free of cells, and the back-to-back rows stand apart by two cell rows.
+set well_halo 5.0
+set pair_gap_rows 2
 
 # Keep-out for the process monitor
 set keepout_size 350.0
@@ -53,6 +64,7 @@ set keepout_size 350.0
 # Pins
 set ingest_pin_span {1100.0 1740.0}
 set host_pin_span {500.0 1390.0}
+set reset_pin_span {2320.0 2420.0}
 
 # Power grid
 set rail_width 0.44
@@ -84,6 +96,8 @@ set sram_clock_lift 3
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.08
+# After routing, with the extracted wires, setup is repaired to a small margin above zero
+set eco_setup_margin 0.05
 
 # Global routing
 # Capacity cuts by layer. The macro gaps carry every north-south wire, so Metal2 and Metal4 keep nearly all
