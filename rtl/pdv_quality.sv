@@ -1,9 +1,9 @@
-// Phase-derivative-variance quality. Pixels shift through a line buffer of three rows and a
-// pixel. Each step we take the horizontal and vertical differences of one column around tap 64,
-// sum them and their squares, and add three columns into the 3 x 3 window of the pixel at tap
-// 65, four stages in all, and the variance and key take seven more. The buffer steps only with
-// an input pixel, or without one while the tail of a finished tile is still inside and the next
-// tile has not begun, so each tile flushes out by itself and a full stream loses no cycle.
+// Phase-derivative-variance quality. Pixels shift through a line of three rows of phases, and each
+// step we difference, square and sum the newest complete column and add the two columns before into
+// the 3 x 3 window of the pixel at tap 65, which four more stages turn into the variance and the key.
+// Only the mask and the key travel beside the phases, since valid, last and bank follow from the ages
+// of the newest first and last pixels. The line steps with every input pixel, and without one while a
+// finished tile's tail is still inside and the next tile has not begun, so each tile flushes by itself.
 
 module pdv_quality
   import puu_pkg::*;
@@ -30,140 +30,106 @@ module pdv_quality
   output logic          out_bank
 );
 
-  localparam int CENTER = 2 * TILE_SIDE + 1;
-  localparam int LINE = 3 * TILE_SIDE + 1;
-
-  typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic       last;
-    logic       bank;
-    logic       mask;
-    logic [7:0] key;
-  } tag_t;
-
-  typedef struct packed {
-    tag_t        tag;
-    logic [15:0] phase;
-  } pixel_t;
+  // Taps, in steps since a pixel came in
+  localparam int COLUMN = 2 * TILE_SIDE - 1;
+  localparam int CENTER = COLUMN + 2;
+  localparam int PRODUCT = CENTER + 3;
+  localparam int OUTPUT = CENTER + 5;
+  localparam int LINE = COLUMN + TILE_SIDE + 1;
+  localparam logic [6:0] AGE_LIMIT = 7'h7f;
 
   typedef struct packed {
     logic signed [13:0] sum;
     logic [23:0]        squares;
-    logic [1:0]         count;
   } column_t;
+
+  // Beyond the output tap a phase only serves the row above, as bits 15:4 and the borrows of its
+  // differences to the right and below
+  typedef struct packed {
+    logic [11:0] phase;
+    logic        borrow_right;
+    logic        borrow_below;
+  } upper_t;
 
   logic                  pdv_clk;
   logic                  step;
   logic                  tail_pending;
-  logic [9:0]            input_pixel;
 
-  // Line buffer, with tags only up to the centre
-  logic [15:0]           phase_line [LINE];
-  tag_t                  tag_line [CENTER + 1];
+  // Tile bookkeeping
+  logic [9:0]            input_pixel;
+  logic                  tile_open;
+  logic                  tile_first;
+  logic [6:0]            first_age;
+  logic [6:0]            last_age;
+  logic                  newer_bank;
+  logic                  older_bank;
   logic [9:0]            column_pixel;
-  logic [9:0]            center_pixel;
+  logic                  product_bank;
+  logic                  select_bank;
+  logic                  output_bank;
+  logic                  output_valid;
+
+  // Line
+  logic [15:0]           phase_line [OUTPUT + 1];
+  upper_t                upper_line [OUTPUT + 1 : LINE - 1];
+  logic [7:0]            key_line [OUTPUT + 1];
+  logic                  mask_line [OUTPUT + 1];
 
   // Column differences
   logic [4:0]            column_x;
   logic [4:0]            column_y;
   logic                  row_above;
   logic                  row_below;
-  logic                  row_below_v;
-  logic                  row_here_v;
   logic                  column_h;
-  logic [15:0]           phase_above;
-  logic [15:0]           phase_above_right;
-  logic [15:0]           phase_here;
-  logic [15:0]           phase_here_right;
-  logic [15:0]           phase_below;
-  logic [15:0]           phase_below_right;
-  logic [15:0]           phase_two_below;
-  pixel_t                difference_pixel;
-  logic [4:0]            difference_x;
+  logic [11:0]           upper_h;
+  logic [11:0]           upper_v;
   logic signed [2:0][11:0] difference_h;
   logic signed [2:0][11:0] difference_v;
-  logic [1:0]            difference_h_count;
-  logic [1:0]            difference_v_count;
-
-  // Column sums and squares
-  pixel_t                square_pixel;
-  logic [4:0]            square_x;
-  logic [2:0][22:0]      square_h;
-  logic [2:0][22:0]      square_v;
-  logic signed [13:0]    square_h_sum;
-  logic signed [13:0]    square_v_sum;
-  logic [1:0]            square_h_count;
-  logic [1:0]            square_v_count;
-
-  pixel_t                column_pixel_record;
-  logic [4:0]            column_center_x;
-  column_t               column_h_now;
-  column_t               column_v_now;
-  column_t               column_h_previous;
-  column_t               column_v_previous;
-  column_t               column_h_oldest;
-  column_t               column_v_oldest;
+  logic [3:0]            difference_class;
 
   // Window
+  column_t               column_h_new;
+  column_t               column_v_new;
+  column_t               column_h_middle;
+  column_t               column_v_middle;
+  column_t               column_h_left;
+  column_t               column_v_left;
+  logic [3:0]            middle_class;
   logic                  window_left;
   logic                  window_right;
-  column_t               left_h;
-  column_t               left_v;
-  column_t               right_h;
-  column_t               right_v;
-  pixel_t                window_pixel;
   logic signed [15:0]    window_h_sum;
   logic signed [15:0]    window_v_sum;
   logic [25:0]           window_h_squares;
   logic [25:0]           window_v_squares;
-  logic [3:0]            window_h_count;
-  logic [3:0]            window_v_count;
+  logic [3:0]            window_class;
 
-  // Variance
-  pixel_t                moment_pixel;
-  logic [28:0]           moment_h_count_squares;
-  logic [28:0]           moment_v_count_squares;
-  logic [28:0]           moment_h_sum_square;
-  logic [28:0]           moment_v_sum_square;
-  logic [3:0]            moment_h_count;
-  logic [3:0]            moment_v_count;
-
-  pixel_t                spread_pixel;
+  // Variance and key
   logic [28:0]           spread_h;
   logic [28:0]           spread_v;
-  logic [14:0]           spread_h_reciprocal;
-  logic [14:0]           spread_v_reciprocal;
-
-  pixel_t                scaled_pixel;
-  logic [36:0]           scaled_h_low;
-  logic [35:0]           scaled_h_high;
-  logic [36:0]           scaled_v_low;
-  logic [35:0]           scaled_v_high;
-  logic [43:0]           scaled_h;
-  logic [43:0]           scaled_v;
-
-  pixel_t                variance_pixel;
-  logic [27:0]           variance_h;
-  logic [27:0]           variance_v;
-
-  // Key
-  pixel_t                total_pixel;
-  logic [28:0]           total;
-  logic [15:0]           total_scale;
-  logic                  total_select;
-
-  pixel_t                product_pixel;
-  logic [36:0]           product_low;
-  logic [36:0]           product_high;
-  logic                  product_select;
-  logic [44:0]           product;
+  logic [3:0]            spread_class;
+  logic [22:0]           total;
+  logic [15:0]           scale;
+  logic [26:0]           partial_low;
+  logic [18:0]           partial_high;
+  logic                  partial_over;
+  logic [26:0]           product_low;
+  logic [18:0]           product_high;
+  logic                  product_over;
+  logic [27:0]           product;
   logic [7:0]            pdv_key;
+  logic                  pdv_select;
 
-  pixel_t                key_pixel;
+  // The newer tile holds the taps up to first_age while it comes in, and the last finished tile holds
+  // those from last_age on. Tiles are longer than the line, so no older tile is ever inside.
+  assign output_valid = (last_age <= 7'(OUTPUT)) | (tile_open & (first_age >= 7'(OUTPUT)));
+  assign output_bank = (tile_open & (first_age < 7'(OUTPUT))) ? older_bank : newer_bank;
+  assign select_bank = (tile_open & (first_age < 7'(OUTPUT - 1))) ? older_bank : newer_bank;
+  assign product_bank = (tile_open & (first_age < 7'(PRODUCT))) ? older_bank : newer_bank;
 
   // Step control
   assign step = advance & (in_valid | tail_pending);
+  assign tile_first = in_valid & (input_pixel == 10'd0);
+  assign tile_open = (input_pixel != 10'd0);
 
   // Empty steps stop once the next tile starts, because a gap inside a tile would break the
   // rows apart. Its pixels then push the old tail out.
@@ -173,13 +139,13 @@ module pdv_quality
     end else if (step) begin
       if (in_valid & in_last) begin
         tail_pending <= 1'b1;
-      end else if ((key_pixel.tag.valid & key_pixel.tag.last) | (in_valid & (input_pixel == 10'd0))) begin
+      end else if ((last_age == 7'(OUTPUT)) | tile_first) begin
         tail_pending <= 1'b0;
       end
     end
   end
 
-  // Open during reset, so a simulation that starts in reset clears the line buffer's control on the first edges
+  // Open during reset, so a simulation that starts in reset clears the line's control on the first edges
   clock_gate u_clock_gate (
     .clk         (core_clk),
     .enable      (step | !rst_n),
@@ -187,64 +153,89 @@ module pdv_quality
     .gated_clk   (pdv_clk)
   );
 
-  // Line buffer
+  // Tile bookkeeping
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_pixel <= '0;
-      for (int tap = 0; tap < LINE; tap++) begin
-        phase_line[tap] <= '0;
-      end
-      for (int tap = 0; tap <= CENTER; tap++) begin
-        tag_line[tap] <= '0;
-      end
+      first_age <= AGE_LIMIT;
+      last_age <= AGE_LIMIT;
+      newer_bank <= 1'b0;
+      older_bank <= 1'b0;
+      column_pixel <= '0;
     end else begin
       if (in_valid) begin
         input_pixel <= in_last ? 10'd0 : input_pixel + 10'd1;
       end
-      phase_line[0] <= in_phase;
-      tag_line[0] <= '{
-        valid: in_valid,
-        first: in_valid & (input_pixel == 10'd0),
-        last:  in_last,
-        bank:  in_bank,
-        mask:  in_mask,
-        key:   in_key
-      };
-      for (int tap = 1; tap < LINE; tap++) begin
-        phase_line[tap] <= phase_line[tap - 1];
+      if (tile_first) begin
+        first_age <= '0;
+        newer_bank <= in_bank;
+        older_bank <= newer_bank;
+      end else if (first_age != AGE_LIMIT) begin
+        first_age <= first_age + 7'd1;
       end
-      for (int tap = 1; tap <= CENTER; tap++) begin
-        tag_line[tap] <= tag_line[tap - 1];
+      if (in_valid & in_last) begin
+        last_age <= '0;
+      end else if (last_age != AGE_LIMIT) begin
+        last_age <= last_age + 7'd1;
       end
+      column_pixel <= (first_age == 7'(COLUMN - 1)) ? 10'd0 : column_pixel + 10'd1;
     end
   end
 
-  // Positions of the column tap and the centre
+  // Line
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      column_pixel <= '0;
-      center_pixel <= '0;
+      for (int tap = 0; tap <= OUTPUT; tap++) begin
+        phase_line[tap] <= '0;
+        key_line[tap] <= '0;
+        mask_line[tap] <= 1'b0;
+      end
+      for (int tap = OUTPUT + 1; tap < LINE; tap++) begin
+        upper_line[tap] <= '0;
+      end
     end else begin
-      column_pixel <= tag_line[CENTER - 2].first ? 10'd0 : column_pixel + 10'd1;
-      center_pixel <= column_pixel;
+      phase_line[0] <= in_phase;
+      key_line[0] <= in_key;
+      mask_line[0] <= in_mask;
+      for (int tap = 1; tap <= OUTPUT; tap++) begin
+        phase_line[tap] <= phase_line[tap - 1];
+        mask_line[tap] <= mask_line[tap - 1];
+      end
+      for (int tap = 1; tap < OUTPUT; tap++) begin
+        key_line[tap] <= key_line[tap - 1];
+      end
+      upper_line[OUTPUT + 1] <= '{
+        phase:        phase_line[OUTPUT][15:4],
+        borrow_right: phase_line[OUTPUT - 1][3:0] < phase_line[OUTPUT][3:0],
+        borrow_below: phase_line[OUTPUT - TILE_SIDE][3:0] < phase_line[OUTPUT][3:0]
+      };
+      for (int tap = OUTPUT + 2; tap < LINE; tap++) begin
+        upper_line[tap] <= upper_line[tap - 1];
+      end
+      key_line[OUTPUT] <= pdv_select ? pdv_key : key_line[OUTPUT - 1];
     end
   end
 
-  // Differences of one column, rows y - 1 to y + 1 around tap 64
+  // Differences of the column at tap 63, rows y - 1 to y + 1, the phase two rows below still at the input
   assign column_x = column_pixel[4:0];
   assign column_y = column_pixel[9:5];
   assign row_above = (column_y != 5'd0);
   assign row_below = (column_y != 5'd31);
-  assign row_here_v = (column_y <= 5'd30);
-  assign row_below_v = (column_y <= 5'd29);
   assign column_h = (column_x != 5'd31);
-  assign phase_above = phase_line[CENTER + 31];
-  assign phase_above_right = phase_line[CENTER + 30];
-  assign phase_here = phase_line[CENTER - 1];
-  assign phase_here_right = phase_line[CENTER - 2];
-  assign phase_below = phase_line[CENTER - 33];
-  assign phase_below_right = phase_line[CENTER - 34];
-  assign phase_two_below = phase_line[0];
+
+  // Edge class of a window index: 0 first, 1 inside, 2 second last, 3 last
+  function automatic logic [1:0] edge_class(input logic [4:0] index);
+    if (index == 5'd0) begin
+      return 2'd0;
+    end
+    if (index == 5'd30) begin
+      return 2'd2;
+    end
+    if (index == 5'd31) begin
+      return 2'd3;
+    end
+    return 2'd1;
+  endfunction
 
   // wrap16(to - from) >>> 4
   function automatic logic signed [11:0] difference(input logic [15:0] to, input logic [15:0] from);
@@ -253,240 +244,207 @@ module pdv_quality
     return wrapped[15:4];
   endfunction
 
+  assign upper_h = upper_line[COLUMN + 31].phase - upper_line[COLUMN + 32].phase
+                   - 12'(upper_line[COLUMN + 32].borrow_right);
+  assign upper_v = phase_line[COLUMN][15:4] - upper_line[COLUMN + 32].phase - 12'(upper_line[COLUMN + 32].borrow_below);
+
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_pixel <= '0;
-      difference_x <= '0;
       difference_h <= '0;
       difference_v <= '0;
-      difference_h_count <= '0;
-      difference_v_count <= '0;
+      difference_class <= '0;
     end else begin
-      difference_pixel <= '{tag: tag_line[CENTER], phase: phase_line[CENTER]};
-      difference_x <= center_pixel[4:0];
-      difference_h[0] <= (column_h & row_above) ? difference(phase_above_right, phase_above) : '0;
-      difference_h[1] <= column_h ? difference(phase_here_right, phase_here) : '0;
-      difference_h[2] <= (column_h & row_below) ? difference(phase_below_right, phase_below) : '0;
-      difference_v[0] <= row_above ? difference(phase_here, phase_above) : '0;
-      difference_v[1] <= row_here_v ? difference(phase_below, phase_here) : '0;
-      difference_v[2] <= row_below_v ? difference(phase_two_below, phase_below) : '0;
-      difference_h_count <= column_h ? (2'd1 + 2'(row_above) + 2'(row_below)) : 2'd0;
-      difference_v_count <= 2'(row_above) + 2'(row_here_v) + 2'(row_below_v);
+      difference_h[0] <= (column_h & row_above) ? upper_h : '0;
+      difference_h[1] <= column_h ? difference(phase_line[COLUMN - 1], phase_line[COLUMN]) : '0;
+      difference_h[2] <= (column_h & row_below) ? difference(phase_line[COLUMN - 33], phase_line[COLUMN - 32]) : '0;
+      difference_v[0] <= row_above ? upper_v : '0;
+      difference_v[1] <= (column_y <= 5'd30) ? difference(phase_line[COLUMN - 32], phase_line[COLUMN]) : '0;
+      difference_v[2] <= (column_y <= 5'd29) ? difference(in_phase, phase_line[COLUMN - 32]) : '0;
+      difference_class <= {edge_class(column_x), edge_class(column_y)};
     end
   end
 
-  // Squares and column sums
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_pixel <= '0;
-      square_x <= '0;
-      square_h <= '0;
-      square_v <= '0;
-      square_h_sum <= '0;
-      square_v_sum <= '0;
-      square_h_count <= '0;
-      square_v_count <= '0;
-    end else begin
-      square_pixel <= difference_pixel;
-      square_x <= difference_x;
-      for (int row = 0; row < 3; row++) begin
-        square_h[row] <= 23'($signed(difference_h[row]) * $signed(difference_h[row]));
-        square_v[row] <= 23'($signed(difference_v[row]) * $signed(difference_v[row]));
-      end
-      square_h_sum <= 14'($signed(difference_h[0])) + 14'($signed(difference_h[1]))
-                      + 14'($signed(difference_h[2]));
-      square_v_sum <= 14'($signed(difference_v[0])) + 14'($signed(difference_v[1]))
-                      + 14'($signed(difference_v[2]));
-      square_h_count <= difference_h_count;
-      square_v_count <= difference_v_count;
+  // Column sums and squares
+  function automatic column_t column_statistics(input logic signed [2:0][11:0] values);
+    column_t statistics;
+    statistics.sum = '0;
+    statistics.squares = '0;
+    for (int row = 0; row < 3; row++) begin
+      statistics.sum += 14'($signed(values[row]));
+      statistics.squares += 24'($signed(values[row]) * $signed(values[row]));
     end
-  end
+    return statistics;
+  endfunction
 
-  // Column statistics and the two columns before
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      column_pixel_record <= '0;
-      column_center_x <= '0;
-      column_h_now <= '0;
-      column_v_now <= '0;
-      column_h_previous <= '0;
-      column_v_previous <= '0;
-      column_h_oldest <= '0;
-      column_v_oldest <= '0;
-    end else begin
-      column_pixel_record <= square_pixel;
-      column_center_x <= square_x;
-      column_h_now <= '{sum: square_h_sum, squares: 24'(square_h[0]) + 24'(square_h[1]) + 24'(square_h[2]),
-                        count: square_h_count};
-      column_v_now <= '{sum: square_v_sum, squares: 24'(square_v[0]) + 24'(square_v[1]) + 24'(square_v[2]),
-                        count: square_v_count};
-      column_h_previous <= column_h_now;
-      column_v_previous <= column_v_now;
-      column_h_oldest <= column_h_previous;
-      column_v_oldest <= column_v_previous;
-    end
-  end
+  assign column_h_new = column_statistics(difference_h);
+  assign column_v_new = column_statistics(difference_v);
 
-  // Window sums, clipped at the left and right edges
-  assign window_left = (column_center_x != 5'd0);
-  assign window_right = (column_center_x != 5'd31);
-  assign left_h = window_left ? column_h_oldest : '0;
-  assign left_v = window_left ? column_v_oldest : '0;
-  assign right_h = window_right ? column_h_now : '0;
-  assign right_v = window_right ? column_v_now : '0;
+  // Window, clipped at the left and right edges, around the pixel at tap 65
+  assign window_left = (middle_class[3:2] != 2'd0);
+  assign window_right = (middle_class[3:2] != 2'd3);
 
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_pixel <= '0;
+      column_h_middle <= '0;
+      column_v_middle <= '0;
+      column_h_left <= '0;
+      column_v_left <= '0;
       window_h_sum <= '0;
       window_v_sum <= '0;
       window_h_squares <= '0;
       window_v_squares <= '0;
-      window_h_count <= '0;
-      window_v_count <= '0;
+      middle_class <= '0;
+      window_class <= '0;
     end else begin
-      window_pixel <= column_pixel_record;
-      window_h_sum <= 16'($signed(left_h.sum)) + 16'($signed(column_h_previous.sum))
-                      + 16'($signed(right_h.sum));
-      window_v_sum <= 16'($signed(left_v.sum)) + 16'($signed(column_v_previous.sum))
-                      + 16'($signed(right_v.sum));
-      window_h_squares <= 26'(left_h.squares) + 26'(column_h_previous.squares) + 26'(right_h.squares);
-      window_v_squares <= 26'(left_v.squares) + 26'(column_v_previous.squares) + 26'(right_v.squares);
-      window_h_count <= 4'(left_h.count) + 4'(column_h_previous.count) + 4'(right_h.count);
-      window_v_count <= 4'(left_v.count) + 4'(column_v_previous.count) + 4'(right_v.count);
+      column_h_middle <= column_h_new;
+      column_v_middle <= column_v_new;
+      column_h_left <= column_h_middle;
+      column_v_left <= column_v_middle;
+      window_h_sum <= (window_left ? 16'($signed(column_h_left.sum)) : 16'd0) + 16'($signed(column_h_middle.sum))
+                      + (window_right ? 16'($signed(column_h_new.sum)) : 16'd0);
+      window_v_sum <= (window_left ? 16'($signed(column_v_left.sum)) : 16'd0) + 16'($signed(column_v_middle.sum))
+                      + (window_right ? 16'($signed(column_v_new.sum)) : 16'd0);
+      window_h_squares <= (window_left ? 26'(column_h_left.squares) : 26'd0) + 26'(column_h_middle.squares)
+                          + (window_right ? 26'(column_h_new.squares) : 26'd0);
+      window_v_squares <= (window_left ? 26'(column_v_left.squares) : 26'd0) + 26'(column_v_middle.squares)
+                          + (window_right ? 26'(column_v_new.squares) : 26'd0);
+      middle_class <= difference_class;
+      window_class <= middle_class;
     end
   end
 
-  // n Q and S^2
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moment_pixel <= '0;
-      moment_h_count_squares <= '0;
-      moment_v_count_squares <= '0;
-      moment_h_sum_square <= '0;
-      moment_v_sum_square <= '0;
-      moment_h_count <= '0;
-      moment_v_count <= '0;
-    end else begin
-      moment_pixel <= window_pixel;
-      moment_h_count_squares <= 29'(window_h_squares * window_h_count);
-      moment_v_count_squares <= 29'(window_v_squares * window_v_count);
-      moment_h_sum_square <= 29'(window_h_sum * window_h_sum);
-      moment_v_sum_square <= 29'(window_v_sum * window_v_sum);
-      moment_h_count <= window_h_count;
-      moment_v_count <= window_v_count;
-    end
-  end
+  // Window positions of h (x <= 30) and of v (y <= 30)
+  function automatic logic [1:0] short_span(input logic [1:0] class_code);
+    return (class_code == 2'd1) ? 2'd3 : (class_code == 2'd3) ? 2'd1 : 2'd2;
+  endfunction
 
-  // n Q - S^2 and round(65536 / n^2)
-  function automatic logic [14:0] reciprocal(input logic [3:0] count);
-    case (count)
-      4'd2:    reciprocal = 15'd16384;
-      4'd3:    reciprocal = 15'd7282;
-      4'd4:    reciprocal = 15'd4096;
-      4'd6:    reciprocal = 15'd1820;
-      4'd9:    reciprocal = 15'd809;
-      default: reciprocal = 15'd0;
-    endcase
+  function automatic logic [1:0] full_span(input logic [1:0] class_code);
+    return (class_code[0] ^ class_code[1]) ? 2'd3 : 2'd2;
+  endfunction
+
+  function automatic logic [3:0] count_h(input logic [3:0] class_code);
+    return 4'(short_span(class_code[3:2]) * full_span(class_code[1:0]));
+  endfunction
+
+  function automatic logic [3:0] count_v(input logic [3:0] class_code);
+    return 4'(full_span(class_code[3:2]) * short_span(class_code[1:0]));
+  endfunction
+
+  // n Q - S^2, at most 81 * 2047.5^2, so 29 bits
+  function automatic logic [28:0] spread(input logic [25:0] squares, input logic signed [15:0] sum,
+                                         input logic [3:0] count);
+    logic [28:0] high;
+    logic [28:0] low;
+    high = (count == 4'd9) ? 29'(squares) << 3 : count[2] ? 29'(squares) << 2 : 29'(squares) << 1;
+    low = (count == 4'd9 || count == 4'd3) ? 29'(squares) : (count == 4'd6) ? 29'(squares) << 1 : 29'd0;
+    return high + low - 29'(sum * sum);
   endfunction
 
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      spread_pixel <= '0;
       spread_h <= '0;
       spread_v <= '0;
-      spread_h_reciprocal <= '0;
-      spread_v_reciprocal <= '0;
+      spread_class <= '0;
     end else begin
-      spread_pixel <= moment_pixel;
-      spread_h <= moment_h_count_squares - moment_h_sum_square;
-      spread_v <= moment_v_count_squares - moment_v_sum_square;
-      spread_h_reciprocal <= reciprocal(moment_h_count);
-      spread_v_reciprocal <= reciprocal(moment_v_count);
+      spread_h <= spread(window_h_squares, window_h_sum, count_h(window_class));
+      spread_v <= spread(window_v_squares, window_v_sum, count_v(window_class));
+      spread_class <= window_class;
     end
   end
 
-  // Times the reciprocal, split at its byte boundary
+  // ((n Q - S^2) round(65536 / n^2)) >> 16, below 2^22. The reciprocals 809, 1820 and 7282 are
+  // shifts of the spread and of seven times it.
+  function automatic logic [21:0] variance(input logic [28:0] spread_value, input logic [3:0] count);
+    logic [38:0] single;
+    logic [38:0] seven;
+    logic [38:0] first;
+    logic [38:0] second;
+    logic [38:0] third;
+    logic [38:0] fourth;
+    logic [38:0] scaled;
+    single = 39'(spread_value);
+    seven = (single << 3) - single;
+    first = '0;
+    second = '0;
+    third = '0;
+    fourth = '0;
+    case (count)
+      4'd2: begin
+        first = single << 14;
+      end
+      4'd3: begin
+        first = seven << 10;
+        second = seven << 4;
+        third = single << 1;
+      end
+      4'd4: begin
+        first = single << 12;
+      end
+      4'd6: begin
+        first = seven << 8;
+        second = seven << 2;
+      end
+      default: begin
+        first = single << 10;
+        second = -(seven << 5);
+        third = seven;
+        fourth = single << 1;
+      end
+    endcase
+    scaled = first + second + third + fourth;
+    return scaled[37:16];
+  endfunction
+
   always_ff @(posedge pdv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_pixel <= '0;
-      scaled_h_low <= '0;
-      scaled_h_high <= '0;
-      scaled_v_low <= '0;
-      scaled_v_high <= '0;
-    end else begin
-      scaled_pixel <= spread_pixel;
-      scaled_h_low <= 37'(spread_h * spread_h_reciprocal[7:0]);
-      scaled_h_high <= 36'(spread_h * spread_h_reciprocal[14:8]);
-      scaled_v_low <= 37'(spread_v * spread_v_reciprocal[7:0]);
-      scaled_v_high <= 36'(spread_v * spread_v_reciprocal[14:8]);
-    end
-  end
-
-  assign scaled_h = 44'(scaled_h_low) + {scaled_h_high, 8'h00};
-  assign scaled_v = 44'(scaled_v_low) + {scaled_v_high, 8'h00};
-
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      variance_pixel <= '0;
-      variance_h <= '0;
-      variance_v <= '0;
-    end else begin
-      variance_pixel <= scaled_pixel;
-      variance_h <= scaled_h[43:16];
-      variance_v <= scaled_v[43:16];
-    end
-  end
-
-  // Vh + Vv, with the scale and select of the pixel's bank
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_pixel <= '0;
       total <= '0;
-      total_scale <= '0;
-      total_select <= 1'b0;
     end else begin
-      total_pixel <= variance_pixel;
-      total <= 29'(variance_h) + 29'(variance_v);
-      total_scale <= bank_config[variance_pixel.tag.bank].scale;
-      total_select <= bank_config[variance_pixel.tag.bank].select;
+      total <= 23'(variance(spread_h, count_h(spread_class))) + 23'(variance(spread_v, count_v(spread_class)));
     end
   end
 
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_pixel <= '0;
-      product_low <= '0;
-      product_high <= '0;
-      product_select <= 1'b0;
-    end else begin
-      product_pixel <= total_pixel;
-      product_low <= total * total_scale[7:0];
-      product_high <= total * total_scale[15:8];
-      product_select <= total_select;
-    end
-  end
+  // (Vh + Vv) G in two halves of G. A partial product at bit 24 or above saturates the key by itself,
+  // so it is only ORed, and the partial products below sum to less than 2^28.
+  assign scale = bank_config[product_bank].scale;
 
-  // Kp = 255 - min(255, ((Vh + Vv) G) >> 16)
-  assign product = 45'(product_low) + {product_high, 8'h00};
-  assign pdv_key = (product[44:24] != '0) ? 8'd0 : ~product[23:16];
-
-  always_ff @(posedge pdv_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_pixel <= '0;
-    end else begin
-      key_pixel <= product_pixel;
-      if (product_select) begin
-        key_pixel.tag.key <= pdv_key;
+  always_comb begin
+    partial_low = '0;
+    partial_high = '0;
+    partial_over = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      logic [22:0] kept;
+      kept = total & 23'((24'd1 << (24 - index)) - 24'd1);
+      partial_over |= scale[index] & ((total & ~kept) != '0);
+      if (index < 8) begin
+        partial_low += scale[index] ? 27'(kept) << index : 27'd0;
+      end else begin
+        partial_high += scale[index] ? 19'(kept) << (index - 8) : 19'd0;
       end
     end
   end
 
-  assign out_valid = step & key_pixel.tag.valid;
-  assign out_phase = key_pixel.phase;
-  assign out_key = key_pixel.tag.key;
-  assign out_mask = key_pixel.tag.mask;
-  assign out_last = key_pixel.tag.last;
-  assign out_bank = key_pixel.tag.bank;
+  always_ff @(posedge pdv_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_low <= '0;
+      product_high <= '0;
+      product_over <= 1'b0;
+    end else begin
+      product_low <= partial_low;
+      product_high <= partial_high;
+      product_over <= partial_over;
+    end
+  end
+
+  // Kp = 255 - min(255, ((Vh + Vv) G) >> 16)
+  assign product = 28'(product_low) + {product_high, 8'h00};
+  assign pdv_key = (product_over | (product[27:24] != 4'd0)) ? 8'd0 : ~product[23:16];
+  assign pdv_select = bank_config[select_bank].select;
+
+  assign out_valid = step & output_valid;
+  assign out_phase = phase_line[OUTPUT];
+  assign out_key = key_line[OUTPUT];
+  assign out_mask = mask_line[OUTPUT];
+  assign out_last = (last_age == 7'(OUTPUT));
+  assign out_bank = output_bank;
 
 endmodule
