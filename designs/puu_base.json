@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_sweep",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2"
+      "+test=reset_both +seed=5 +verilator+rand+reset+2",
+      "+test=reset_pdv +seed=7 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

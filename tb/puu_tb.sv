@@ -267,6 +267,7 @@ module puu_tb;
   real last_core_reset_time = -1.0;
   real last_reset_time = -1.0;
   int core_floor = 0;
+  int owed_floor = 0;
 
   function automatic bit prefix_matches(int tile, int count);
     for (int b = 0; b < count; b++)
@@ -301,6 +302,13 @@ module puu_tb;
       fail($sformatf("tile %0d arrived, %0d earlier tiles lost after a host reset", tile, skipped));
     if (whole && partial_start_time > last_core_reset_time && last_core_reset_time >= 0.0 && tile < core_floor)
       fail($sformatf("tile %0d came out after the core reset that should have cleared it", tile));
+
+    // tiles of segments begun after the last reset must all come out whole
+    for (int t = next_candidate; t < tile; t++)
+      if (tile_played[t] && t >= owed_floor)
+        fail($sformatf("tile %0d, offered after the last reset, never came out", t));
+    if (!whole && tile >= owed_floor)
+      fail($sformatf("tile %0d, offered after the last reset, came out cut", tile));
     next_candidate = tile + 1;
   endfunction
 
@@ -416,6 +424,7 @@ module puu_tb;
     $display("[%0t] %s reset asserted at output beat %0d, input segment %0d beat %0d", $time,
              core && host ? "both" : core ? "core" : "host", tile_position, current_segment,
              beat_index - segment_start[current_segment]);
+    owed_floor = segment_tile[current_segment + 1];
     if (core) begin
       core_rst_n = 0;
       last_core_reset_time = $realtime;
@@ -458,8 +467,12 @@ module puu_tb;
     if (strict) begin
       wait (out_count >= out_tiles * TILE_BEATS);
     end else begin
-      wait (beat_index >= segment_start[current_segment + 1] && !s_axis_tvalid
-            && next_candidate >= segment_tile[current_segment + 1] && tile_position == 0);
+      // polled, so that a segment that the driver has yet to pick is waited for too
+      do
+        @(posedge host_clk);
+      while (!(pick_segment(current_segment, after_core_reset) >= play_limit
+               && beat_index >= segment_start[current_segment + 1] && !s_axis_tvalid
+               && next_candidate >= segment_tile[current_segment + 1] && tile_position == 0));
     end
     host_cycles(3000);
     if (strict && out_count != out_tiles * TILE_BEATS)
@@ -691,6 +704,55 @@ module puu_tb;
     end_segments();
   endtask
 
+  // wait until the input has taken a given share of a tile of a segment, after its packet
+  task automatic wait_segment_input(int segment, int tile, int eighths);
+    automatic int tiles = segment_tile[segment + 1] - segment_tile[segment];
+    automatic int tile_beats = (segment_start[segment + 1] - segment_start[segment] - 3) / tiles;
+    wait (current_segment == segment
+          && beat_index >= segment_start[segment] + 3 + tile * tile_beats + eighths * tile_beats / 8);
+  endtask
+
+  // random start, then PDV tiles, and core resets inside a PDV tile and in the tail it flushes
+  task automatic run_reset_pdv();
+    realtime reset_start;
+    ready_mode = READY_RANDOM;
+    random_drive = 1;
+    assert_reset(1, 1);
+    reset_start = $realtime;
+    arm_after_first_edges();
+    #(reset_start + RESET_NS - 20.0 - $realtime);
+    random_drive = 0;
+    #20.0;
+    release_reset(1, 1);
+    last_reset_time = -1.0;
+    last_core_reset_time = -1.0;
+    ready_mode = READY_ALWAYS;
+    play_limit = 1;
+    wait (next_candidate >= segment_tile[1]);
+
+    // half way through the second tile of segment 1, then segment 2 whole
+    play_limit = 2;
+    wait_segment_input(1, 1, 4);
+    reset_pulse(1, 0, RESET_NS);
+    play_limit = 3;
+    wait (next_candidate >= segment_tile[3]);
+
+    // A segment's last tile leaves its tail in the PDV line buffer when no tile follows. We reset
+    // 20 and 60 cycles after its last beat, while the tail is on its way in and while it flushes.
+    for (int round = 0; round < 2; round++) begin
+      automatic int segment = 3 + 2 * round;
+      play_limit = segment + 1;
+      wait (current_segment == segment && beat_index >= segment_start[segment + 1]);
+      core_cycles(round == 0 ? 20 : 60);
+      reset_pulse(1, 0, RESET_NS);
+      play_limit = segment + 2;
+      wait (next_candidate >= segment_tile[segment + 2]);
+    end
+
+    play_limit = segment_count;
+    finish_stream();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -705,6 +767,10 @@ module puu_tb;
         case_name = "resets";
         strict = 0;
       end
+      "reset_pdv": begin
+        case_name = "pdv_resets";
+        strict = 0;
+      end
       default: $fatal(1, "unknown test %s", test);
     endcase
     load_case();
@@ -716,6 +782,7 @@ module puu_tb;
       "reset_host": run_reset_host();
       "reset_sweep": run_reset_sweep();
       "reset_both": run_reset_both();
+      "reset_pdv": run_reset_pdv();
       default: run_plain();
     endcase
     finish_run();

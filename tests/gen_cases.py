@@ -342,6 +342,21 @@ def case_resets():
     write_case("resets", segments)
 
 
+def case_pdv_resets():
+    """PDV segments for the core resets of reset_pdv, each with its own packet."""
+    rng = random.Random(8)
+    settings = ((5, 1500, 3000), (3, 800, 4000), (8, 2500, 20000), (4, 1200, 65535),
+                (5, 600, 9000), (6, 2000, 1500), (3, 300, 30000), (7, 1000, 6000))
+    segments = []
+    for steps, threshold, scale in settings:
+        config = model.fringe_config(steps, threshold=threshold, scale=scale, select=1)
+        beats = model.config_beats(config)
+        for _ in range(3):
+            beats += beats_of(smooth_tile(rng, steps, floor=rng.choice((200, 800, 2500))))
+        segments.append((beats, False))
+    write_case("pdv_resets", segments)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     wanted = sys.argv[1:]
@@ -353,6 +368,7 @@ def main():
         "unwrap": case_unwrap,
         "stream": case_stream,
         "resets": case_resets,
+        "pdv_resets": case_pdv_resets,
     }
     for name, build in cases.items():
         if not wanted or name in wanted:

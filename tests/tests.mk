@@ -15,7 +15,8 @@ TB_RUNS = \
 	+test=reset_core \
 	+test=reset_host \
 	+test=reset_sweep \
-	+test=reset_both,+seed=5,+verilator+rand+reset+2
+	+test=reset_both,+seed=5,+verilator+rand+reset+2 \
+	+test=reset_pdv,+seed=7,+verilator+rand+reset+2
 
 TB_MODELS = \
 	$(CELL_MODELS)/sg13g2_stdcell.v \
