@@ -5,6 +5,7 @@
 #   make place       floorplan, power grid and placement
 #   make checks      four-state, floorplan and scan shift checks
 #   make equiv       the flow's last netlist proved equal to the RTL
+#   make views       hand-off views of the routed revision (GDS, netlists, SDC, SPEF, LEF, Liberty)
 #   make signoff     every level from a clean checkout, then the sign-off command
 
 REVISION ?= base
@@ -18,6 +19,8 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
+include flow/signoff.mk
 include tests/tests.mk
 include tools/checks.mk
 include tools/equiv.mk

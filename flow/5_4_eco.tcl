@@ -52,6 +52,6 @@ check_placement -verbose
 set antennas [check_antennas -report_file $build/5_4_eco_antenna.rpt]
 
 write_stage 5_4_eco
-estimate_parasitics -global_routing
+extracted_parasitics 5_4_eco {slow fast}
 report_stage 5_4_eco 1 [list drc_markers [marker_count $build/5_4_eco_drc.rpt] antenna_violations $antennas \
     rewired_nets $rewired]
