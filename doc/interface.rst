@@ -313,8 +313,10 @@ Clock domains and resets
 ------------------------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. It is
-also synchronized into the other domain, where it acts on the output FIFO. When ``test_mode`` is 1 the
-synchronizers are bypassed.
+also synchronized into the other domain, where it acts on the output FIFO. In the core domain every unit
+then takes the reset from a release register of its own, one ``core_clk`` edge after the synchronizer, so
+all core units leave reset on the same edge. When ``test_mode`` is 1 the synchronizers and the release
+registers are bypassed.
 
 Minimum length. Each reset must be held low for at least 16 cycles of the slower running clock, which is
 160 ns in functional operation and 640 ns in the scan modes. Both clocks must run while either reset is
