@@ -17,7 +17,10 @@ module reset_stage (
     end
   end
 
-  // The register is a scan flop, so scan modes take the reset from the pin as every synchronizer does
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // The register is a scan flop, so scan modes take the reset from the pin as every synchronizer does.
+  // The input also gates the output, which changes nothing in silicon, where the clear holds the
+  // register low. A simulation that starts with the input already low never clears the register, and
+  // would leave the unit running on a random start state until the first clock edge.
+  assign rst_n_out = test_mode ? rst_n_in : (released & rst_n_in);
 
 endmodule
