@@ -81,11 +81,12 @@ foreach inst [$block getInsts] {
     # Halo on the pin side, where the SRAM pins are reached, and the wells' clearance on the other three
     set right [expr {$left + [$master getWidth] / double($dbu)}]
     set top [expr {$bottom + $macro_height}]
+    # The pin-side halo also covers the corners, where cells diagonal to the macro broke NW.b1
     if {$row_orient($engine) eq "MX"} {
-        add_blockage $left $top $right [expr {$top + $pin_halo}] 0
+        add_blockage [expr {$left - $well_halo}] $top [expr {$right + $well_halo}] [expr {$top + $pin_halo}] 0
         add_blockage [expr {$left - $well_halo}] [expr {$bottom - $well_halo}] [expr {$right + $well_halo}] $bottom 0
     } else {
-        add_blockage $left [expr {$bottom - $pin_halo}] $right $bottom 0
+        add_blockage [expr {$left - $well_halo}] [expr {$bottom - $pin_halo}] [expr {$right + $well_halo}] $bottom 0
         add_blockage [expr {$left - $well_halo}] $top [expr {$right + $well_halo}] [expr {$top + $well_halo}] 0
     }
     add_blockage [expr {$left - $well_halo}] $bottom $left $top 0

@@ -9,7 +9,7 @@ FLOW_SHARED = flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 
 .PHONY: place route gds FORCE
 
-place: $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.png
+place: $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.png $(STAGE_DIR)/3_place_density.png
 route: $(STAGE_DIR)/5_3_route.def
 gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
@@ -61,6 +61,11 @@ $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.def): $(STAGE_DIR)/%.def: $(STAGE_DIR)/%.odb ;
 $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/$*_picture.log 2>&1 \
 		|| { tail -20 $(STAGE_DIR)/$*_picture.log; exit 1; }
+
+# Placement density map
+$(STAGE_DIR)/3_place_density.png: $(STAGE_DIR)/3_place.def flow/density.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/density.tcl > $(STAGE_DIR)/3_place_density.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/3_place_density.log; exit 1; }
 
 # GDS, with the kit's layouts of the cells and SRAMs in place of their abstracts
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
