@@ -39,12 +39,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, released through reset_sync in each clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "host_rst_n"]
-modes = ["shift"]
-reason = "in the scan modes test_mode bypasses the reset synchronizers and the pins drive the registers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray*", "u_fifo.read_gray*"]
 reason = "Gray-coded FIFO pointers, each bit through its own two-flop sync_bit"
