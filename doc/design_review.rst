@@ -78,7 +78,9 @@ then fixed. Run names are those of the testbench.
      - moderate
      - Regions are sized from the final revision's cell area by region. Dispatch, output mux and FIFO
        go to the east column, and halos sit on pin sides only.
-     - floorplan check, and the first placement of the final netlist
+     - floorplan check, and the final revision's placement density map and region densities in the
+       frozen outline (``runs/freeze_closure.rst``: front end 68%, bands 61 and 63%, no global-route
+       overflow)
    * - The locked cell ceiling is twice each revision's estimate, so the size check would pass a
        netlist far larger than one level of sign-off fits.
      - moderate
@@ -124,3 +126,25 @@ then fixed. Run names are those of the testbench.
      - While the host reset's copy in the core domain is active, the mux finishes dropping the cut
        tile but starts no other, so the stream restarts at a tile boundary.
      - reset_host, with a host reset of 4,000 core cycles while tiles keep arriving
+   * - The core reset synchronizer drives about 20,000 reset pins. The buffered net from band B to the
+       lane sum missed recovery by 0.46 ns at the slow corner in the first whole sign-off run.
+     - serious
+     - Each core unit (ingest, gearbox, every lane, lane sum, CORDIC, quality, dispatch, every engine,
+       output side) takes the reset from a release register of its own, one edge after the
+       synchronizer and bypassed in the scan modes, so every unit leaves reset on the same edge. The
+       synchronizers sit beside the reset pins.
+     - sign-off slack (recovery), and every reset run
+   * - With the release registers, a simulation that starts from a random state with the synchronizer's
+       output already low never clears a release register that starts high, so its unit runs on random
+       state until the first clock edge. The push queue's assertion fired at the first edge in 4 of 20
+       random starts of reset_both.
+     - minor
+     - The release register's output is also gated by its input. In silicon the clear already holds
+       the register low, so nothing changes there.
+     - reset_both from 20 random starts, and the sign-off coverage run
+   * - In the scan shift mode the reset pins reached the synchronizers' clear pins with no minimum
+       delay, and removal failed by 0.10 ns (hold 0.005 ns) on ``host_rst_n``.
+     - minor
+     - Both resets are held released while the chains shift, as a reset would clear the data being
+       shifted, and the shift constraints say so.
+     - sign-off slack in the shift mode, and the scan shift check with both resets high

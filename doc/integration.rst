@@ -24,7 +24,8 @@ the west edge, and 4.5 ns outside it on the host stream. Every stream output lea
 every stream input except ``m_axis_tready`` lands in one. ``m_axis_tready`` reaches the output registers'
 load enable through one gate. The only crossings inside the block are its output FIFO and its reset
 synchronizers, and the top should treat the two clocks as asynchronous.
-Clock insertion delay is carried in the timing model and is to be measured.
+Clock insertion delay is carried in the timing model. In the routed base revision ``core_clk`` reaches
+its registers 2.9 to 3.5 ns after the pin at the slow corner.
 
 Resets
 ------
@@ -35,7 +36,8 @@ of its own. Each reset must be held low for at least 16 cycles of the slower run
 160 ns in functional operation and 640 ns when both clocks run at the shift frequency. The count is of
 clock cycles, so both clocks should be running while either reset is held. A reset of one domain alone
 is allowed and its effect on the two streams is given in the interface specification. When
-``test_mode`` is 1 the synchronizers are bypassed and the resets act directly.
+``test_mode`` is 1 the synchronizers and the units' release registers are bypassed and the resets act
+directly. Both resets must stay high while the scan chains shift.
 
 Keep-out and layers
 -------------------
@@ -55,26 +57,26 @@ Pins                                    Edge   Layer   Placement
 ======================================  =====  ======  ======================================================
 ``s_axis_*`` (132)                      west   Metal3  y 1,100 to 1,740
 ``m_axis_*`` (68), ``host_clk``         east   Metal3  y 500 to 1,390, below the keep-out
-clock, resets, scan and test (21)       south  Metal2  in the two gaps between engine 0's SRAMs
+``core_clk``, ``scan_en``, ``test_mode``  south  Metal2  between engine 0's first two SRAMs, x 799 to 839
+``scan_in``, ``scan_out`` (16)          south  Metal2  between engine 0's second and third SRAMs
+``core_rst_n``, ``host_rst_n``          south  Metal2  x 2,320 to 2,420, below the east column
 ======================================  =====  ======  ======================================================
 
-The south group is ``core_clk``, ``core_rst_n``, ``host_rst_n``, ``scan_en``, ``test_mode``,
-``scan_in[7:0]`` and ``scan_out[7:0]``. The supply pins are described under Power. The exact pin
+The supply pins are described under Power. The exact pin
 coordinates are in the LEF abstract, and both revisions' abstracts are identical in pins.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are TopMetal1 straps 14 um wide, one of each net every 100 um across the block, from
-the south edge to the north edge. The straps under the keep-out stop at y = 1,410. The SRAMs' array
+``VDD`` and ``VSS`` are TopMetal1 straps 2.2 um wide, one of each net every 75.6 um across the block,
+from the south edge to the north edge. The straps under the keep-out stop at y = 1,410. The SRAMs' array
 supply is joined to ``VDD`` inside the block. The top level should connect its TopMetal2 grid to every
-strap, and along each strap's length where it can, because the block's own budget assumes feed at the
-strap ends only.
+strap along its length.
 
 The block's share of the static IR drop is 3% (36 mV) per rail, counted from its TopMetal1 pins to any
 cell. Drops at the two levels add, so the chip's drop from its pads to these pins must fit in the
-chip's own budget on top of the block's 36 mV. The block's power and its drop are to be measured from
-the workload's activity.
+chip's own budget on top of the block's 36 mV. The README gives the block's power and its drop, from
+the workload's activity and with the straps fed along their length.
 
 Scan
 ----
@@ -82,29 +84,38 @@ Scan
 Every flop is a scan flop, in eight chains. Chains 0 to 6 are on ``core_clk`` and are balanced by
 length. Chain 7 holds the ``host_clk`` flops. No chain crosses a clock domain. Every clock gate is
 forced open by ``scan_en``. Two modes are constrained, functional (``scan_en`` = 0, ``test_mode`` = 0)
-and scan shift at 25 MHz on both clocks (``scan_en`` = 1, ``test_mode`` = 1). Chain lengths are to be
-measured and will come with each netlist.
+and scan shift at 25 MHz on both clocks (``scan_en`` = 1, ``test_mode`` = 1). Chains 0 to 6 hold 1,959
+or 1,960 flops in the base revision and 2,331 or 2,332 in the final one, and chain 7 holds 94 in both.
+The chains' order is written with each layout (``scan_chains.txt``).
 
 Hand-off views
 --------------
 
-Each revision is delivered with its own set of views and its own sign-off.
+Each revision is delivered with its own set of views and its own sign-off. ``make views REVISION=base``
+(or ``final``) writes them from the routed database into ``build/<revision>/views/``, with a SHA-1 list
+of the set.
 
-==============  ==============================================================================
-View            Contents
-==============  ==============================================================================
-GDS             the routed block
-netlist         Verilog, scan chains stitched
-constraints     SDC for the functional and the scan shift mode
-LEF             abstract with pins, obstructions and the supply straps
-timing model    Liberty at the slow corner (1.08 V, 125 C) and the fast corner
-parasitics      SPEF of the routed block
-==============  ==============================================================================
+=============================  ==========================================================================
+File                           Contents
+=============================  ==========================================================================
+``puu.gds``                    the routed block
+``puu.v``, ``puu_power.v``     Verilog netlist, scan chains stitched, without and with supply pins (the
+                               second keeps fill cells, for LVS)
+``puu_func.sdc``,              constraints of the functional and the scan shift mode as the layout reads
+``puu_shift.sdc``              them
+``puu.lef``                    abstract with pins and supply straps, obstructed on Metal1 to TopMetal1
+                               over the outline but the keep-out
+``puu_<mode>_<corner>.lib``    Liberty timing model of each mode at the slow (1.08 V, 125 C) and fast
+                               (1.32 V, -40 C) corners, each written with only its own corner loaded
+``puu_slow.spef``,             parasitics of the routed block, at 1.12 and 0.88 times the extracted
+``puu_fast.spef``              capacitance
+=============================  ==========================================================================
+
+The timing models leave out exceptions that end inside the block, so they are slightly pessimistic.
+The written SDC names one internal register clock pin for the port budgets, so it must be read with the
+netlist beside it.
 
 Not yet delivered
 -----------------
 
-None of the views above exists yet for either revision, and neither revision is signed off. The final
-netlist is not yet proved equivalent to the final RTL. Power, static IR drop, clock insertion delay and
-chain lengths are to be measured. The outline and region sizes given here are the plan's first estimate
-and are fixed at RTL freeze, and pin coordinates are fixed with them.
+See the README for which sign-off checks are open on each revision.

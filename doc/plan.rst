@@ -27,7 +27,7 @@ Data flow and units
 
 Every unit is one module in its own file. SRAMs, clock gates and synchronizers are reached only through
 the wrappers ``sram_256x64``, ``sram_256x48``, ``clock_gate`` (on ``sg13g2_slgcp_1``), ``sync_bit`` and
-``reset_sync``.
+``reset_sync``. ``reset_stage`` is the release register through which each core unit takes its reset.
 
 ==================  ======================================================================================
 Module              Function
@@ -45,7 +45,7 @@ Module              Function
 ``quality``         Rescales the modulation by the normalizer's shift, applies the threshold and the
                     quality scale.
 ``pdv_quality``     Final revision only. Variance of wrapped x and y differences over the 3 x 3 window,
-                    from a three-row line buffer.
+                    from a line of three rows and a pixel of phases.
 ``tile_dispatch``   Sends tile n to engine n mod 4, tracks the best unmasked pixel, stalls the front end
                     while the target engine is busy.
 ``unwrap_engine``   Four copies. Loads, unwraps and unloads one tile, see below.
@@ -72,7 +72,7 @@ and the lane sum therefore use the configuration that the pixel's tile started w
 bank's last pixel has passed dispatch. After a core reset the newest configuration is the
 standard four-step one.
 
-The PDV unit adds about 33 cycles of latency and no throughput loss. Its line buffer is flushed at the
+The PDV unit adds 71 cycles of latency and no throughput loss. Its line buffer is flushed at the
 end of every tile, because otherwise the last tile before an idle input would wait for pixels that
 never come.
 
@@ -193,6 +193,11 @@ Core reset alone  Clears the core domain. Its copy in the host domain holds both
 Host reset alone  Clears the host domain. Its copy in the core domain holds both FIFO pointers at zero.
                   The output mux finishes dropping the cut tile and starts no other tile until the copy is
                   released, so the host stream restarts at a tile boundary however long the reset lasts.
+Reset release     The core synchronizer drives about 20 release registers (``reset_stage``), one in each
+                  unit: ingest, gearbox, each lane, lane sum, CORDIC, quality, dispatch, each engine and
+                  the output side. Each unit's reset net then spans that unit, and every unit leaves
+                  reset on the same edge, one after the synchronizer. The four synchronizers sit beside
+                  the reset pins, south of the east column.
 Reset length      At least 16 cycles of the slower running clock, 160 ns in functional operation. This
                   covers the release synchronizers of both domains, the FIFO flush in the other domain and
                   the skid buffers.
@@ -202,7 +207,8 @@ Scan              Every flop is ``sg13g2_sdfrbpq_1``. Eight chains, seven balanc
 Clock gates       One per lane, one per engine, one on the CORDIC and one on the FIFO write side. The
                   gate's test enable is ``scan_en``.
 Modes             ``func``, and ``shift`` with both clocks at 25 MHz (40 ns), ``scan_en`` = 1 and
-                  ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers.
+                  ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers and the release
+                  registers, and both resets are held released while the chains shift.
 ================  ========================================================================================
 
 Without the host-reset rule above, a long host reset would lose the start of a later tile. The FIFO looks
@@ -252,11 +258,12 @@ within 5% of the period, with scan flops, clock gates, OCV and uncertainty inclu
 Floorplan
 ---------
 
-Utilization here means standard-cell utilization, the cell area of the netlist as it enters placement
-(scan flops included) over the core area that is left once the SRAMs and the keep-out are taken out.
-We take an average of 19.1 um2 a cell, which puts the base's 94,000 synthesized cells at 1.80 mm2 and
-the final's 102,000 at 1.95 mm2. For scale, a scan flop is 63.5 um2 and a NAND2 7.3 um2. The first
-synthesis replaces this average with real areas by unit.
+Utilization here means standard-cell utilization: the cell area of the placed netlist (scan flops, and the
+buffers and sizes that placement adds, included) over the core area that is left once the SRAMs and the
+keep-out are taken out. This is what the floorplan check measures on the placed DEF. The netlist as it
+enters placement, before that buffering, reads about 3.4 points lower. For the first estimate we took an
+average of 19.1 um2 a cell, which put the base's 94,000 synthesized cells at 1.80 mm2 and the final's
+102,000 at 1.95 mm2. For scale, a scan flop is 63.5 um2 and a NAND2 7.3 um2.
 
 The outline follows from the 57% start of the base revision.
 
@@ -270,13 +277,30 @@ standard-cell area at 57%, 1.80 / 0.57       3.16
 sum                                          4.31
 ===========================================  ==========
 
-At 1.4 : 1 that is 2,457 x 1,755 um, which we round to 2,460 x 1,760 um (4.33 mm2). With this outline
-the estimates give the base 1.80 / 3.18 = 56.6% and the final 1.95 / 3.18 = 61.3%. The core is the
+At 1.4 : 1 that is 2,457 x 1,755 um, which we round to 2,460 x 1,760 um (4.33 mm2). The core is the
 whole outline less a margin of one row, with no power ring, because the grid is fed from above.
 
-The first placements measured 1.74 mm2 of cells for the base (56.2% of the rows) and 2.10 mm2 for the
-final revision (67.8%), because the PDV unit is about twice its estimate (see Size). The outline is
-frozen from these measured areas, not from the estimates above.
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline is frozen with the RTL (see the README for the commit) at 2,460 x 1,760 um, 1.398 : 1, a die
+area of 4,329,600 um2. The core less SRAMs and keep-out is 3.146 mm2. The measured areas at placement are:
+
+========  =====================  ===============  ===========================  ===========
+Revision  Cells placed           Cell area (mm2)  Utilization (placed / entry)  Target
+========  =====================  ===============  ===========================  ===========
+base      115,470                1.775            56.4% / 53.0%                57%
+final     128,525                2.041            64.9% / 61.1%                near 62%
+========  =====================  ===============  ===========================  ===========
+
+The base starts at 57% as the specification asks. The final revision lands 2.9 points above "near 62%",
+because its PDV unit takes about 12% of the base's cell area where the estimate was 8% (see Size). The
+unit was reworked once to about two thirds of its first area, with the same function. What remains is
+mostly storage that the 3 x 3 window needs (full phases for 71 steps, the row above, and the mask and key
+beside each phase). One further step would need an architecture change: in tiles that rank by
+modulation the PDV line is not needed, and a bypass there would drop the 71 x 8 key flops (about
+0.036 mm2, 1.1 points), at the cost of a stall whenever the select changes. We have not made that change,
+and the final revision's utilization stands as an open item.
 
 Each engine's three macros form one row, so that the engine's logic sits along its own macros' pins. The
 phase, quality-and-wrap and link macros sit west to east with 60 um gaps, so the link
@@ -289,23 +313,25 @@ column.
 =============================  =======  =======  ===========================================================
 Region                         y from   y to     Contents
 =============================  =======  =======  ===========================================================
-engine 0 row, MX (pins up)     0        118.8    engine 0's SRAMs on the south edge
-halo                           118.8    138.8    pin access
-band A                         138.8    398.8    engine 0's logic along the row below, engine 1's along the
+engine 0 row, MX (pins up)     3.8      122.6    engine 0's SRAMs on the south edge
+halo                           122.6    142.6    pin access
+band A                         142.6    403.4    engine 0's logic along the row below, engine 1's along the
                                                  row above
-halo                           398.8    418.8    pin access
-engine 1 row, R0 (pins down)   418.8    537.6    engine 1's SRAMs, back to back with engine 2's
-engine 2 row, MX (pins up)     537.6    656.3    engine 2's SRAMs
-halo                           656.3    676.3    pin access
-band B                         676.3    936.3    engine 2's logic along the row below, engine 3's along the
+halo                           403.4    423.4    pin access
+engine 1 row, R0 (pins down)   423.4    542.1    engine 1's SRAMs
+well gap                       542.1    551.9    two cell rows between the back-to-back rows, kept free
+engine 2 row, MX (pins up)     551.9    670.7    engine 2's SRAMs
+halo                           670.7    690.7    pin access
+band B                         690.7    943.9    engine 2's logic along the row below, engine 3's along the
                                                  row above
-halo                           936.3    956.3    pin access
-engine 3 row, R0 (pins down)   956.3    1,075.1  engine 3's SRAMs
-front end                      1,075.1  1,760    ingest and gearbox at the west edge, then lanes, lane sum,
+halo                           943.9    963.9    pin access
+engine 3 row, R0 (pins down)   963.9    1,082.7  engine 3's SRAMs
+front end                      1,082.7  1,756.2  ingest and gearbox at the west edge, then lanes, lane sum,
                                                  CORDIC and quality towards the east, with the PDV unit
                                                  beside quality
-east column, x 2,285 to 2,460  0        1,410    dispatch, output mux, FIFO and host registers, the load and
-                                                 unload buses, the host pins
+east column, x 2,296 to 2,455  3.8      1,410    reset synchronizers in the south corner, dispatch, output
+                                                 mux, FIFO and host registers, the load and unload buses,
+                                                 the host pins
 keep-out, x 2,110 to 2,460     1,410    1,760    placement blockage, and routing blockage on Metal1 to
                                                  TopMetal1
 =============================  =======  =======  ===========================================================
@@ -330,21 +356,27 @@ engine-side buffers into the macro gaps. Region sizes are set at RTL freeze from
 cell area by region.
 
 Metal5 runs east to west and the SRAMs block Metal1 to Metal4, so no signal crosses a macro row from
-north to south. North-south traffic uses the east column and the 60 um gaps between macros. Halos sit on
-a row's pin side only, and back-to-back rows abut.
+north to south. North-south traffic uses the east column and the 60 um gaps between macros. Halos of
+20 um sit on a row's pin side. The SRAMs' wells and buried n-layer reach close to their edges, and the
+kit wants 3.2 um of p-well between buried n-layers of different nets (NBL.c) and 2.2 um to an n-well
+(NBL.d), so each macro keeps 5 um free of cells on its other three sides, and the back-to-back rows of
+engines 1 and 2 stand two cell rows (7.56 um) apart. The first whole sign-off run found 770 such errors
+where those rows abutted and where cells stood beside the macros.
 
 ======================================  =====  ======  ==================================================
 Pins                                    Edge   Layer   Span
 ======================================  =====  ======  ==================================================
 ``s_axis_*`` (132)                      west   Metal3  along the front end, y 1,100 to 1,740
-``m_axis_*`` (68), ``host_clk``         east   Metal3  below the keep-out, centred on the FIFO near y 700
-clock, resets, scan and test (21)       south  Metal2  the gap between engine 0's phase and
-                                                       quality-and-wrap macros, x 784 to 844
+``m_axis_*`` (68), ``host_clk``         east   Metal3  below the keep-out, y 500 to 1,390
+``core_clk``, ``scan_en``,              south  Metal2  the gap between engine 0's phase and
+``test_mode``                                          quality-and-wrap macros
+``scan_in``, ``scan_out`` (16)          south  Metal2  the gap between engine 0's quality-and-wrap and link
+                                                       macros
+``core_rst_n``, ``host_rst_n``          south  Metal2  below the east column, x 2,320 to 2,420, beside the
+                                                       four reset synchronizers
 ======================================  =====  ======  ==================================================
 
-The south group is ``core_clk``, ``core_rst_n``, ``host_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
-and ``scan_out``. The final revision's pins are placed by the same script and must match the base's
-exactly.
+The final revision's pins are placed by the same script and match the base's exactly.
 
 Power grid and IR drop
 ----------------------
@@ -355,57 +387,48 @@ Signals route on Metal1 to Metal5, and TopMetal2 is left to the top level. The g
 Layer      Shape                                                 Role
 =========  ====================================================  =========================================
 Metal1     0.44 um rails on every row                            cell supply
-TopMetal1  vertical straps 14 um wide, one VDD and one VSS       the block's supply pins, over the full
-           every 100 um                                          die height
-Metal5     horizontal straps 4 um wide, four per SRAM row        picks up the SRAMs' vertical Metal4
-                                                                 supply pins
+TopMetal1  vertical straps 2.2 um wide, VDD and VSS each every   the block's supply pins, over the full
+           75.6 um                                               die height
+Metal5     horizontal straps 2.0 um wide every 20 um over the    picks up the SRAMs' vertical Metal4
+           SRAM rows                                             supply pins (``VDD!``, ``VDDARRAY!``,
+                                                                 ``VSS!``) and joins them to TopMetal1
 =========  ====================================================  =========================================
 
-TopMetal1 straps at 28% cover the layer's minimum density of 25% outside the keep-out. In each SRAM row
-one VDD strap crosses the macros' ``VDD!`` pins, one crosses ``VDDARRAY!`` (also VDD) and two cross
-``VSS!``. Straps that meet the keep-out stop at y = 1,410.
+Straps that meet the keep-out stop at y = 1,410, and the rows under the keep-out end before it.
 
-The static drop is held to 3% (36 mV) per rail, measured from the block's supply pins. We assume the
-worst feed, at the straps' ends only. A TopMetal1 strap has 0.021 / 14 = 0.0015 ohm/um and carries the
-current of a 100 um wide column. Fed at both ends over 1,760 um its drop is J x 100 x 0.0015 x
-1760^2 / 8 = 58,000 J (J in A/um2). A strap cut by the keep-out is fed from the south only over 1,410 um,
-which gives 149,000 J. That is the worst case.
-
-=======================================  ==  ================================
-Share                                    mV  Holds up to
-=======================================  ==  ================================
-TopMetal1 straps, cut by the keep-out    24  160 mA/mm2 (190 mW/mm2 at 1.2 V)
-stacked vias, Metal1 to TopMetal1        4   well over the strap's limit
-Metal1 rails between straps              4   well over the strap's limit
-margin for uneven current and the SRAMs  4
-=======================================  ==  ================================
-
-The rails and via stacks drop below 1 mV at the strap's limit, so the strap carries the budget. The
-block's power from the workload's activity is to be measured, and it is then compared with 190 mW/mm2
-in the densest region. A top level that connects TopMetal2 along the straps lowers the strap drop a
-great deal.
+The static drop is held to 3% (36 mV) per rail, measured from the block's supply pins. A strap has
+0.021 / 2.2 = 0.0095 ohm/um and carries the current of a 75.6 um wide column. A strap cut by the
+keep-out is fed from the south only, over 1,410 um, so its drop is J x 75.6 x 0.0095 x 1410^2 / 2 =
+714,000 J (J in A/um2). At the workload's 115 mW over 4.33 mm2, J is 2.2e-8 A/um2 and that drop is 16 mV
+(1.3%), the worst case if the block were fed at the strap ends alone. The block is fed along its
+TopMetal1 pins, and sign-off measures far less than that (see the README). A top level that connects
+TopMetal2 along the straps lowers the drop further.
 
 Size
 ----
 
-The plan's estimates and the first syntheses of the full design (slow corner, 6.666 ns, units kept as
-separate modules for the count) are below. Cells are counted without buffers and ties, as the
-sign-off size check counts them.
+The plan's estimates and the syntheses of the frozen RTL (slow corner, 6.666 ns, units kept as separate
+modules for the count) are below. Cells are counted without buffers and ties, as the sign-off size check
+counts them.
 
 =====================================  ===============  ============  =============
 Unit                                   Cells, estimate  Base          Final
 =====================================  ===============  ============  =============
-front end (ingest to quality, lanes)   47,000           38,681        53,628
-four engines                           43,000           53,812        53,160
-dispatch, output mux, FIFO, host side  4,000            5,970         6,278
-total                                  about 94,000     98,475        113,080
+front end (ingest to quality, lanes)   47,000           38,273        49,952
+four engines                           43,000           53,268        53,268
+dispatch, output mux, FIFO, host side  4,000            6,006         6,362
+total                                  about 94,000     97,547        109,582
 =====================================  ===============  ============  =============
 
-The flat synthesis of the base, which goes to layout, has 97,763 such cells (103,230 with buffers and
-ties). The engines are larger than planned because the 1,024 visited flags, with their write enables
-and two lookup ports, take about 7,000 cells in each engine. The PDV unit is about 15,000 cells, not
-8,000. Its window needs the vertical difference of the row below the window, so the line buffer holds
-two rows and two pixels of look-ahead (97 phases) and adds 77 cycles of latency.
+The flat synthesis of the base, which goes to layout, has 98,369 such cells (102,282 with buffers and
+ties), and that of the final revision 110,788 (115,112). The engines are larger than planned because the
+1,024 visited flags, with their write enables and two lookup ports, take about 7,000 cells in each
+engine. The PDV unit is about 11,700 cells and 208,000 um2, against 8,000 cells estimated. Its window
+needs the vertical difference of the row below the window, so the line holds two rows and two pixels of
+look-ahead (96 taps), full 16-bit phases up to the output tap and bits 15:4 with two borrow bits beyond
+it, with the mask and the key beside each phase up to the output. Valid, last and bank follow from the
+ages of the newest tile's first and last pixels rather than riding in the line. It adds 71 cycles of
+latency.
 
 LANES was set from a sweep of the base (same RTL, units kept apart):
 
@@ -419,6 +442,5 @@ LANES  Cells           Cells with buffers
 =====  ==============  ======================
 
 Eight lanes come nearest 97,000 (1.5% over, against 2.0% under at seven), so LANES stays at 8. The
-specification's 97,000 for the base stands. Its 105,000 for the final revision is about 8% short of
-the measured 113,000, and the final revision lands about 20% above the base in cell area, not 8%. The
-outline is therefore sized from the final revision's area when it is frozen.
+specification's 97,000 for the base stands. Its 105,000 for the final revision is about 4% short of the
+measured 109,600, and the final revision lands about 15% above the base in placed cell area, not 8%.
