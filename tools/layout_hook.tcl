@@ -2,3 +2,6 @@
 
 # Timing repair may spend up to 20% of area for 1% of the period; the rows have room to spare
 set_opt_config -area_per_period 20
+
+# High effort adds rounds to setup repair and places new logic again
+set_effort high
