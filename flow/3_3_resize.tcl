@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 
 estimate_parasitics -placement
 write_stage 3_3_resize

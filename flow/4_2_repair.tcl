@@ -9,7 +9,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Setup first, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 join_regions

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 3
 # Repair on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

@@ -96,8 +96,9 @@ set sram_clock_lift 3
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.08
-# After routing, with the extracted wires, setup is repaired to a small margin above zero
-set eco_setup_margin 0.05
+# After routing, with the extracted wires, setup is repaired to a margin above zero, in up to three rounds
+set eco_setup_margin 0.15
+set eco_rounds 3
 
 # Global routing
 # Capacity cuts by layer. The macro gaps carry every north-south wire, so Metal2 and Metal4 keep nearly all
