@@ -7,4 +7,10 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 2 $::env(IMAGE_FILE)
+
+# Microns a pixel (runs/base_routed.png is drawn at 3.5)
+set resolution 2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
