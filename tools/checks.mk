@@ -14,7 +14,8 @@ CHECK_CELL_LIB = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.li
 
 SIMULATOR = poppy sim --threads 4
 XCHECK_SEED ?= 1
-SCAN_DEF ?= $(BUILD)/$(REVISION)/3_place.def
+# The shift runs on the routed netlist once there is one, else on the placed design
+SCAN_DEF ?= $(firstword $(wildcard $(BUILD)/$(REVISION)/6_final.def) $(BUILD)/$(REVISION)/3_place.def)
 SCAN_CHAINS = $(BUILD)/$(REVISION)/scan_chains.txt
 GATE_SIM_FLAGS = --binary --timing --x-initial unique --x-assign unique -DFUNCTIONAL \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --build-jobs 8 -j 8
@@ -57,8 +58,18 @@ xcheck_bad:
 	fi
 
 # Floorplan and scan targets on the placed design
+# Once routed, the keep-out, pins, macros and layers are read again from the routed design
+ROUTED_ITEMS = keep-out cells,keep-out wires,pin sides,macros placed,macro rows,routing layers
 floorplan_check:
-	@python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD)
+	@status=0; \
+	python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) || status=1; \
+	if [ -f $(BUILD)/$(REVISION)/6_final.def ]; then \
+		python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) \
+			--def $(BUILD)/$(REVISION)/6_final.def --only "$(ROUTED_ITEMS)" || status=1; \
+	else \
+		echo "not routed yet: the keep-out's signal wires are read on the placed design only"; \
+	fi; \
+	exit $$status
 
 # Planted faults: an ingest pin on the east edge, a cell and a wire in the keep-out, a macro turned over,
 # and no chain listing
@@ -123,6 +134,7 @@ scan_netlist: scan_inputs
 	fi
 
 scan_check: scan_netlist $(CHECKS_DIR)/cells.v
+	@echo "scan shift through the chains of $(SCAN_DEF)"
 	$(call scan_build,$(CHECKS_DIR)/scan/$(REVISION),$(CHECKS_DIR)/scan/$(REVISION)/netlist.v)
 	@$(call scan_script,$(CHECKS_DIR)/scan/$(REVISION))
 
