@@ -801,15 +801,26 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains")
+    parser.add_argument("--only", help="items to check, with commas between them")
     options = parser.parse_args()
     stage_dir = os.path.join(options.build, options.revision)
     options.def_file = options.def_file or os.path.join(stage_dir, "3_place.def")
     options.chains = options.chains or os.path.join(stage_dir, "scan_chains.txt")
     print(f"floorplan check of {options.def_file}")
 
+    checks = CHECKS
+    if options.only:
+        names = [name.strip() for name in options.only.split(",")]
+        unknown = sorted(set(names) - {name for name, _ in CHECKS})
+        if unknown:
+            print(f"FAIL options: no item named {', '.join(unknown)}")
+            print("0 passed, 1 failed")
+            return 1
+        checks = [(name, check) for name, check in CHECKS if name in names]
+
     context = Context(options)
     passed = failed = 0
-    for name, check in CHECKS:
+    for name, check in checks:
         try:
             ok, detail = check(context)
         except Missing as error:
