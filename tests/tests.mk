@@ -70,3 +70,28 @@ unit:
 
 cases:
 	python3 tests/gen_cases.py
+
+# Proof that bit 17 of the PDV product's high half is set only with a saturating partial product, so the
+# mutant that holds it at 0 is equivalent. Registers are free in the proof, so total and scale take every
+# value. The planted case claims the same of bit 16, which can be set, and must fail.
+PROOF_DIR = $(BUILD)/proofs
+PDV_PROOF = yosys -q -p "script tests/proofs/pdv_quality.ys; \
+	sat -ignore_unknown_cells -verify -set partial_over 0 -prove partial_high[$(1)] 0 -show total,scale"
+
+.PHONY: proofs proofs_bad
+proofs:
+	@mkdir -p $(PROOF_DIR)
+	@$(call PDV_PROOF,17) -l $(PROOF_DIR)/pdv_bit17.log > /dev/null \
+		&& grep -q 'no model found: SUCCESS' $(PROOF_DIR)/pdv_bit17.log \
+		&& echo "PASS pdv product: high half's bit 17 only with a saturating partial product" \
+		|| { echo "FAIL pdv product: see $(PROOF_DIR)/pdv_bit17.log"; exit 1; }
+
+proofs_bad:
+	@mkdir -p $(PROOF_DIR)
+	@if $(call PDV_PROOF,16) -l $(PROOF_DIR)/pdv_bit16.log > /dev/null; then \
+		echo "selftest: 0 passed, 1 failed (bit 16 proved constant)"; exit 1; \
+	elif grep -q 'model found: FAIL' $(PROOF_DIR)/pdv_bit16.log; then \
+		echo "selftest: 1 passed, 0 failed (bit 16 has a counterexample)"; \
+	else \
+		echo "selftest: 0 passed, 1 failed (no result in $(PROOF_DIR)/pdv_bit16.log)"; exit 1; \
+	fi
