@@ -73,7 +73,7 @@ module pdv_quality
   logic [15:0]           phase_line [OUTPUT + 1];
   upper_t                upper_line [OUTPUT + 1 : LINE - 1];
   logic [7:0]            key_line [OUTPUT + 1];
-  logic                  mask_line [OUTPUT + 1];
+  logic [OUTPUT:0]       mask_line;
 
   // Column differences
   logic [4:0]            column_x;
