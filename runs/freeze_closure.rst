@@ -19,10 +19,32 @@ placement regions removed after placement    -0.311              -2.1         +0
 router's repair price 20% area per 1%        -0.038              -0.12        +0.11     60.5% routed
 rows kept half a rail off the keep-out       -0.076              -0.24        +0.10     60.4% routed
 (commit b73e442, RTL of 9a90446)
+frozen RTL (commit ce67e0d), halos over the  -0.139                                     
+SRAM corners
+repair may swap pins and rebuild logic,      +0.019              0            +0.105    60.7% routed
+router's high effort, routed repair in up to
+three rounds (commit 11a044b)
 ===========================================  ==================  ===========  ========  ==============
 
-Sign-off on that last layout (``signoff run --only slack,electrical``): setup +0.070 ns, hold +0.113 ns,
-and every electrical item passes. The flow's extraction now reads 0.15 ns worse than sign-off.
+Sign-off on the layout of commit b73e442 (``signoff run --only slack,electrical``): setup +0.070 ns, hold
++0.113 ns, and every electrical item passes. The flow's extraction read 0.15 ns worse than sign-off.
+
+On the frozen RTL the extracted base missed by -0.139 ns and the final revision by -0.302 ns, and sign-off
+read -0.013 and -0.045 ns. The repairs had been kept from swapping pins and rebuilding logic since the
+first placements. Freed of that, with the router's high effort (more repair rounds, and rebuilt logic
+placed again), and with the repair on the routed database run in up to three rounds at a 0.15 ns setup
+margin, both revisions meet in the flow's own extraction. The rounds are needed because the nets that the
+repair touches came out up to 0.25 ns worse once routed than its estimate.
+
+=========  =================  ==========  ==========  ================  ==============  ================
+Revision   Extracted WNS      TNS         Hold        Cells placed      Cells routed    Utilization
+=========  =================  ==========  ==========  ================  ==============  ================
+base       +0.019             0           +0.105      114,508           123,579         56.4% / 60.7%
+final      +0.095             0           +0.031      128,379           134,006         65.2% / 69.0%
+=========  =================  ==========  ==========  ================  ==============  ================
+
+These are the flow of commit 11a044b on the RTL of commit ce67e0d, utilization placed and routed, with 0
+router DRC markers, 0 antenna violations and no global-route overflow on either revision.
 
 Flow against sign-off
 ---------------------
@@ -90,9 +112,9 @@ PDV area and the outline
 The final revision placed at 68.8% in the base's outline. The PDV unit was reworked with the same
 function (a stream comparison of old and new over ten seeds found no differing bit): flops 3,846 to
 2,606, area about 300,000 to 208,000 um2 by synthesis of the units, latency 77 to 71 cycles. The final
-revision now places at 64.9% by the floorplan check, against 56.4% for the base, so the outline of
-2,460 x 1,760 um was kept and frozen with the base at its 57% start. The final revision's figure stays
-open in ``signoff/pending``.
+revision then placed at 64.9% by the floorplan check, and at 65.2% once placement's repair could rebuild
+logic, against 56.4% for the base. The outline of 2,460 x 1,760 um was kept and frozen with the base at
+its 57% start. The final revision's figure stays open in ``signoff/pending``.
 
 Placement density of the final revision in the frozen outline, by placement region (cell area over the
 region's box, blockages included), at global placement:
