@@ -290,13 +290,13 @@ area of 4,329,600 um2. The core less SRAMs and keep-out is 3.146 mm2. The measur
 Revision  Cells placed           Cell area (mm2)  Utilization (placed / entry)  Target
 ========  =====================  ===============  ===========================  ===========
 base      114,508                1.773            56.4% / 52.9%                57%
-final     128,379                2.050            65.2% / 61.4%                near 62%
+final     129,418                2.054            65.3% / 61.1%                near 62%
 ========  =====================  ===============  ===========================  ===========
 
 The entry figure is the synthesized netlist's area with its scan flops, over the same 3.146 mm2, before
 placement adds buffers and resizes cells.
 
-The base starts at 57% as the specification asks. The final revision lands 3.2 points above "near 62%",
+The base starts at 57% as the specification asks. The final revision lands 3.3 points above "near 62%",
 because its PDV unit takes about 12% of the base's cell area where the estimate was 8% (see Size). The
 unit was reworked once to about two thirds of its first area, with the same function. What remains is
 mostly storage that the 3 x 3 window needs (full phases for 71 steps, the row above, and the mask and key
@@ -417,16 +417,16 @@ counts them.
 =====================================  ===============  ============  =============
 Unit                                   Cells, estimate  Base          Final
 =====================================  ===============  ============  =============
-front end (ingest to quality, lanes)   47,000           38,468        49,759
-four engines                           43,000           53,712        53,848
-dispatch, output mux, FIFO, host side  4,000            6,014         6,364
-total                                  about 94,000     98,194        109,971
+front end (ingest to quality, lanes)   47,000           38,468        50,013
+four engines                           43,000           53,712        53,788
+dispatch, output mux, FIFO, host side  4,000            6,014         6,404
+total                                  about 94,000     98,194        110,205
 =====================================  ===============  ============  =============
 
 The flat synthesis of the base, which goes to layout, has 96,644 such cells (101,219 with buffers and
-ties), and that of the final revision 109,479 (114,046). The engines are larger than planned because the
+ties), and that of the final revision 108,358 (112,957). The engines are larger than planned because the
 1,024 visited flags, with their write enables and two lookup ports, take about 7,000 cells in each
-engine. The PDV unit is about 11,300 cells and 208,000 um2, against 8,000 cells estimated. Its window
+engine. The PDV unit is about 11,500 cells and 208,000 um2, against 8,000 cells estimated. Its window
 needs the vertical difference of the row below the window, so the line holds two rows and two pixels of
 look-ahead (96 taps), full 16-bit phases up to the output tap and bits 15:4 with two borrow bits beyond
 it, with the mask and the key beside each phase up to the output. Valid, last and bank follow from the

@@ -107,3 +107,36 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 0 (router); deck pending
      - 120,819 without fill
      - 59.4%
+   * - `freeze_closure <freeze_closure.rst>`_
+     - b73e442
+     - base
+     - GDS, then sign-off's slack and electrical checks
+     - -0.076 extracted; +0.070 sign-off
+     - -0.24 extracted; 0 sign-off
+     - +0.10 extracted; +0.113 sign-off
+     - 0
+     - 0
+     - 
+     - 60.4% routed
+   * - `freeze_closure <freeze_closure.rst>`_
+     - 11a044b
+     - base
+     - GDS
+     - +0.019 extracted
+     - 0
+     - +0.105 extracted
+     - 0
+     - 0
+     - 101,219 synthesized (96,644 without buffers), 114,508 placed, 123,579 routed
+     - 56.4% placed, 60.7% routed
+   * - `freeze_closure <freeze_closure.rst>`_
+     - 11a044b
+     - final
+     - GDS
+     - +0.095 extracted
+     - 0
+     - +0.031 extracted
+     - 0
+     - 0
+     - 114,046 synthesized (109,479 without buffers), 128,379 placed, 134,006 routed
+     - 65.2% placed, 69.0% routed

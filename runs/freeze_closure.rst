@@ -114,7 +114,8 @@ function (a stream comparison of old and new over ten seeds found no differing b
 2,606, area about 300,000 to 208,000 um2 by synthesis of the units, latency 77 to 71 cycles. The final
 revision then placed at 64.9% by the floorplan check, and at 65.2% once placement's repair could rebuild
 logic, against 56.4% for the base. The outline of 2,460 x 1,760 um was kept and frozen with the base at
-its 57% start. The final revision's figure stays open in ``signoff/pending``.
+its 57% start. With the RTL as frozen (commit 56f91de, whose PDV mask line is a packed vector) the
+final revision places at 65.3%. Its figure stays open in ``signoff/pending``.
 
 Placement density of the final revision in the frozen outline, by placement region (cell area over the
 region's box, blockages included), at global placement:
