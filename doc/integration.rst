@@ -24,8 +24,9 @@ the west edge, and 4.5 ns outside it on the host stream. Every stream output lea
 every stream input except ``m_axis_tready`` lands in one. ``m_axis_tready`` reaches the output registers'
 load enable through one gate. The only crossings inside the block are its output FIFO and its reset
 synchronizers, and the top should treat the two clocks as asynchronous.
-Clock insertion delay is carried in the timing model. In the routed base revision ``core_clk`` reaches
-its registers 2.9 to 3.5 ns after the pin at the slow corner.
+Clock insertion delay is carried in the timing model. For the routed base revision sign-off gives a clock
+arrival of 2.50 ns for ``core_clk`` and 0.96 ns for ``host_clk`` at the slow corner, and 0.27 ns of
+clock skew (third whole run, ``runs/second_signoff.rst``).
 
 Resets
 ------

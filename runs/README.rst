@@ -140,3 +140,47 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 0
      - 114,046 synthesized (109,479 without buffers), 128,379 placed, 134,006 routed
      - 65.2% placed, 69.0% routed
+   * - `second_signoff <second_signoff.rst>`_
+     - 67f1e43
+     - base
+     - sign-off run (coverage, crossings and drc failed)
+     - +0.070 (sign-off, slow corner)
+     - 0
+     - +0.113
+     - 0
+     - 13 NW.b1 (deck)
+     - 102,270 synthesized
+     - 
+   * - `second_signoff <second_signoff.rst>`_
+     - 6b7df74
+     - base
+     - sign-off run, SIGNOFF PASS
+     - +0.280 (sign-off, slow corner)
+     - 0
+     - +0.114 (fast corner)
+     - 0
+     - 0 (router and deck)
+     - 101,207 synthesized, 123,567 routed without fill
+     - 56.4% placed, 60.7% routed
+   * - `second_signoff <second_signoff.rst>`_
+     - 6b7df74
+     - final
+     - sign-off run, rtl failed on the mask line's bit order; stopped in the DRC deck
+     - met (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (router); deck not finished
+     - 114,046 synthesized
+     - 65.2% placed
+   * - `second_signoff <second_signoff.rst>`_
+     - 56f91de
+     - final
+     - GDS, then sign-off's rtl, slack and electrical checks
+     - +0.266 extracted; +0.291 sign-off
+     - 0
+     - +0.026 extracted; +0.034 sign-off
+     - 0
+     - 0 (router)
+     - 112,957 synthesized (108,358 without buffers), 129,418 placed, 134,442 routed
+     - 65.3% placed, 69.1% routed
