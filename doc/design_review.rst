@@ -18,7 +18,9 @@ then fixed. Run names are those of the testbench.
      - serious
      - Each reset is synchronized into the other domain and holds both pointers at zero while it
        lasts. The host side closes the cut tile, and the core side drops to the tile boundary.
-     - reset_core, reset_host, reset_sweep and reset_both, and the sign-off crossing check
+     - reset_core, reset_host, reset_sweep and reset_both, and the sign-off crossing check, which passes
+       on both revisions in the functional mode (it does not search the shift mode, in which both resets
+       are held released)
    * - At five steps a tile whose TLAST comes one beat early shifts every later tile by eight samples,
        or leaves stale pixels unmasked. A step count of 0 or 9, or a two-beat configuration packet, has
        no defined outcome.
