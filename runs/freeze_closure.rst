@@ -117,17 +117,18 @@ logic, against 56.4% for the base. The outline of 2,460 x 1,760 um was kept and 
 its 57% start. With the RTL as frozen (commit 56f91de, whose PDV mask line is a packed vector) the
 final revision places at 65.3%. Its figure stays open in ``signoff/pending``.
 
-Placement density of the final revision in the frozen outline, by placement region (cell area over the
-region's box, blockages included), at global placement:
+Placement density of both revisions in the frozen outline, by placement region (movable cell area
+from the global placement log over the region's box, blockages included), with the frozen RTL and the
+flow of commit 11a044b:
 
 =================  ===========  ==============  ==============
 Region             Box (mm2)    Base            Final
 =================  ===========  ==============  ==============
-band A             0.713        60.7%           60.8%
-band B             0.695        61.5%           63.2%
-front end          1.333        49.0%           68.2%
-east column, north 0.367        29.2%           29.1%
-east column, mid   0.041        71.5%           71.3%
+band A             0.713        60.3%           60.3%
+band B             0.695        61.3%           62.4%
+front end          1.333        49.0%           67.9%
+east column, north 0.367        29.3%           29.2%
+east column, mid   0.041        72.1%           72.0%
 =================  ===========  ==============  ==============
 
 The east column's north part includes the keep-out, which holds no cells. The map below is the final
