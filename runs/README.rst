@@ -152,7 +152,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 102,270 synthesized
      - 
    * - `second_signoff <second_signoff.rst>`_
-     - 6b7df74
+     - 51a6fbe
      - base
      - sign-off run, SIGNOFF PASS
      - +0.280 (sign-off, slow corner)
@@ -174,7 +174,7 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 114,046 synthesized
      - 65.2% placed
    * - `second_signoff <second_signoff.rst>`_
-     - 56f91de
+     - 51a6fbe
      - final
      - GDS, then sign-off's rtl, slack and electrical checks
      - +0.266 extracted; +0.291 sign-off
@@ -183,4 +183,15 @@ not judged. Utilization is standard-cell area over the rows (core less SRAMs, ha
      - 0
      - 0 (router)
      - 112,957 synthesized (108,358 without buffers), 129,418 placed, 134,442 routed
+     - 65.3% placed, 69.1% routed
+   * - `second_signoff <second_signoff.rst>`_
+     - a80e1bd
+     - final
+     - sign-off run: 27 checks passed, stopped in the DRC deck after 117 minutes
+     - +0.291 (sign-off, slow corner)
+     - 0
+     - +0.034 (fast corner)
+     - 0
+     - 0 (router); deck not finished, 8 of 9 rule files without a marker
+     - 112,957 synthesized, 134,442 routed without fill
      - 65.3% placed, 69.1% routed
