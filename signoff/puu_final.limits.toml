@@ -72,3 +72,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_tile"   # FIGURE cycles_per_tile, workload run: 8 lanes, 5 steps
 max = 1450
+
+[[goal]]
+figure = "die_area_um2"            # outline frozen at RTL freeze: 2,460 x 1,760 um, 1.398:1
+max = 4329600
