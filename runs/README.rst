@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and 0.2 ns setup uncertainty on ``core_clk``. Before the clock tree the clocks are ideal and hold is
-not judged. Utilization is standard-cell area over the rows (core less SRAMs, halos and keep-out).
+not judged. Utilization is standard-cell area (fill excluded) over the core less the SRAMs and the
+keep-out, as the floorplan check measures it.
 
 .. list-table::
    :header-rows: 1

@@ -15,8 +15,8 @@ KEEPOUT_UM = 350.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 KEEPOUT_ROUTING_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 
-# The specification starts the base at 57% and the final near 62%. The settings carry no range of their
-# own, so the check allows two points either way unless they set utilization_range.
+# The specification starts the base at 57% and the final near 62%, and the check allows two points either
+# way. The range comes from the specification alone, never from the flow's settings.
 UTILIZATION_START = {"base": 57.0, "final": 62.0}
 UTILIZATION_SPREAD = 2.0
 
@@ -375,17 +375,12 @@ def check_utilization(context):
             cells += 1
     free_area = (core[2] - core[0]) * (core[3] - core[1]) - macro_area - overlap_area(keepout, core)
     utilization = 100.0 * cell_area / free_area
-    settings = context.settings()
-    if "utilization_range" in settings:
-        low, high = map(float, settings["utilization_range"].split())
-        source = "settings"
-    else:
-        revision = context.options.revision
-        if revision not in UTILIZATION_START:
-            raise Missing(f"no utilization target for revision {revision}")
-        low = UTILIZATION_START[revision] - UTILIZATION_SPREAD
-        high = UTILIZATION_START[revision] + UTILIZATION_SPREAD
-        source = f"specification's start for {revision}, no range in the settings"
+    revision = context.options.revision
+    if revision not in UTILIZATION_START:
+        raise Missing(f"no utilization target for revision {revision}")
+    low = UTILIZATION_START[revision] - UTILIZATION_SPREAD
+    high = UTILIZATION_START[revision] + UTILIZATION_SPREAD
+    source = f"the specification's start for {revision}"
     detail = (f"{utilization:.1f}% ({cells} cells, {cell_area / 1e6:.3f} mm2 over {free_area / 1e6:.3f} mm2), "
               f"target {low:.0f} to {high:.0f}% ({source})")
     return low <= utilization <= high, detail
