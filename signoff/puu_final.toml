@@ -7,6 +7,12 @@ synth = "build/final/1_synth.v"
 def = "build/final/6_final.def"
 gds = "build/final/6_final.gds"
 
+# One outline with identical pins for both revisions, held against the base revision's routed layout
+[frozen]
+start = "build/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision replaces the base one at the top level, so its ports, pin shapes, pin order, die and core must be the base revision's"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/puu_func.sdc"]
