@@ -1,7 +1,7 @@
 // Host-side AXI4-Stream master. The output registers load whenever the port is free or the host
 // takes the beat, so m_axis_tready goes straight to their enable and TVALID never waits for
 // TREADY. After a core reset the beat on the port completes, and a tile left open gets one
-// closing beat of masked pixels with TLAST and TUSER.
+// closing beat of masked pixels with TLAST and TUSER, however long the host holds that beat.
 
 module host_stream (
   input  logic        host_clk,
@@ -26,10 +26,11 @@ module host_stream (
   logic tile_open;
   logic tile_open_after_port;
   logic closing_due;
+  logic closing_owed;
 
   // Tile state after the beat on the port
   assign tile_open_after_port = m_axis_tvalid ? ~m_axis_tlast : tile_open;
-  assign closing_due = core_reset_active & tile_open_after_port;
+  assign closing_due = (core_reset_active | closing_owed) & tile_open_after_port;
 
   assign load = m_axis_tready | ~m_axis_tvalid;
   assign fifo_pop = load & fifo_valid & ~closing_due;
@@ -39,6 +40,16 @@ module host_stream (
       tile_open <= 1'b0;
     end else if (m_axis_tvalid) begin
       tile_open <= ~m_axis_tlast;
+    end
+  end
+
+  // The reset's copy in this domain can be released while the host still holds the beat on the
+  // port, so the closing beat stays owed until it is loaded or the held beat ends the tile.
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing_owed <= 1'b0;
+    end else begin
+      closing_owed <= closing_due & ~load;
     end
   end
 
