@@ -347,6 +347,21 @@ buffers.
    * - both resets
      - Both domains return to their reset states.
 
+After a core reset alone, the cut tile is closed within three ``host_clk`` edges unless the host holds a
+beat. Edges are counted from the assertion of ``core_rst_n``, and the first edge after it is edge 1. From
+edge 1 on the host side loads no further beat of the cut tile. If a tile is open, the closing beat is
+loaded on edge 3 and presented from then on. When the beat presented at the assertion is held by
+``m_axis_tready`` past edge 3, the closing beat is loaded instead on the edge that transfers it. The host
+therefore sees at most the one beat that it was already offered, and then the closing beat. For example,
+a core reset that falls while beat 200 of a tile is presented and ``m_axis_tready`` is high ends that tile
+with beat 200 and the closing beat.
+
+The closing beat follows the held beat however long the host holds it, also when the beat is transferred
+well after ``core_rst_n`` is released. The core domain can take input and produce tiles meanwhile, but no
+beat of a later tile is loaded before the closing beat. For example, a host that holds beat 101 of a tile
+from before the assertion until 40 ``host_clk`` cycles after the release takes that beat on the 41st edge
+after the release, and the closing beat is loaded on the same edge.
+
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during core
 reset, and ``m_axis_tvalid`` is low during host reset. After a core reset the first beat is accepted no
 earlier than the third ``core_clk`` edge after the release, and after a host reset ``m_axis_tvalid`` rises

@@ -52,3 +52,89 @@ Besides the base revision's survivors (the visited flags' reset, the engine 3 un
 chunk counter and engine 0's staged beat), two lost resets in the PDV unit survive:
 ``window_pixel`` and ``in_last``. The reset runs return the configuration to the standard one, so no
 PDV tile follows a reset from a random state in the testbench yet.
+
+Late core reset copy in the host domain
+---------------------------------------
+
+The base revision's sign-off mutation check left one real survivor: the second stage of
+``u_core_reset_in_host`` without its asynchronous reset. That copy asserts one host edge late, so the
+host side either loads one more data beat on edge 1 after the core reset or sends the closing beat on
+edge 4 instead of edge 3. The reset runs matched a cut tile only against the start of an expected tile,
+and the extra beat matched.
+
+The bench now checks every core reset alone against the timing in the interface specification (Clock
+domains and resets). From the first host edge after the assertion only the closing beat may be loaded,
+and an open tile must have it on the port after edge 3, or after the edge that transfers a beat held at
+the assertion. In the base revision's reset runs on the RTL the closing beat comes exactly on edge 3
+whenever the port is free, and on the transfer edge in the four stalled resets of ``reset_core``.
+
+To try the check we copied the RTL to a scratch folder and gave ``u_core_reset_in_host`` a module
+of its own (``reset_sync_late``) whose second stage is a plain flop. The other three synchronizers keep
+their reset. The bench was built from that copy with the testbench's Verilator flags from the make
+rules, once with the new check and once with the bench before it, and the five reset runs were run on
+both revisions, for example::
+
+   verilator --binary --timing --top-module puu_tb -Wno-fatal -Wno-lint -Wno-SPECIFYIGN -DFUNCTIONAL \
+       --build-jobs 8 --Mdir <build folder> -o Vpuu_tb <copy>/revision_base.sv <copy>/puu_pkg.sv \
+       <the other files of the copy> <cell and SRAM models> tb/puu_tb.sv
+   <build folder>/Vpuu_tb +test=reset_sweep +period_ns=6.666
+
+The base revision's runs fail with lines such as::
+
+   [8914000] ERROR data beat loaded at host edge 1 after the core reset, as beat 65 of its tile
+   [44224000] ERROR cut tile of 201 beats not closed by host edge 3 after the core reset
+   BENCH FAIL (8 errors)
+
+=============  ===================  ==================  ===================  ==================
+Run            base, before         base, after         final, before        final, after
+=============  ===================  ==================  ===================  ==================
+reset_core     pass                 fail (4 errors)     fail (1 error)       fail (5 errors)
+reset_sweep    pass                 fail (8 errors)     pass                 fail (8 errors)
+reset_both     pass                 fail (2 errors)     pass                 fail (2 errors)
+reset_pdv      pass                 pass                pass                 pass
+reset_host     pass                 pass                pass                 pass
+=============  ===================  ==================  ===================  ==================
+
+The mutant is now killed on both revisions by ``reset_core``, ``reset_sweep`` and ``reset_both``. The
+final revision's bench already failed on it by chance. There the late copy loaded beat 0 of the next tile
+after a TLAST beat, and that beat with the closing beat matched no expected tile, which fits the survivor
+being reported from the base revision's draw only. ``reset_pdv`` resets between output tiles, and
+``reset_host`` has no core reset. With the check in place, ``make test-base test-final`` passes 11 of 11
+runs on each revision on the RTL of commit da7c725. The sign-off mutation check has not been run again,
+so its figures above are unchanged.
+
+Held beat past the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While writing the check we found a fault of the design. The host side owed the closing beat only while
+the core reset's copy in the host domain was asserted, which ends on the fourth host edge after the
+release. A beat that the host held beyond that got no closing beat, and the cut tile ran on into the next
+tile, against the interface specification. A scratch variant of ``reset_core`` that kept
+``m_axis_tready`` low four host cycles longer after its last release showed it (three cycles still
+passed)::
+
+   [322684000] ERROR cut tile of 101 beats not closed by host edge 21 after the core reset
+   [362584000] ERROR beat 511 of a tile without TLAST
+
+The host side now keeps the closing beat owed until it is loaded or the held beat ends the tile.
+``reset_sweep`` now ends with three core resets in which ``m_axis_tready`` falls eight host cycles before
+the assertion, and the held beat is taken on host edge 5, 11 or 41 after the release. On a copy of the RTL
+with the host side of commit 79b943f, ``reset_sweep`` fails on both revisions from its first held reset
+on, and the other four reset runs pass::
+
+   [201544000] ERROR cut tile of 102 beats not closed by host edge 21 after the core reset
+   [210974000] ERROR cut tile of 202 beats not closed by host edge 27 after the core reset
+   [247294000] ERROR cut tile of 302 beats not closed by host edge 57 after the core reset
+   [257494000] ERROR beat 511 of a tile without TLAST
+   BENCH FAIL (9 errors)
+
+===========================  ===================  ==================
+Run                          old host side        fixed host side
+===========================  ===================  ==================
+reset_sweep, base            fail (9 errors)      pass
+reset_sweep, final           fail (9 errors)      pass
+other reset runs, both       pass                 pass
+===========================  ===================  ==================
+
+With the fix, ``make test-base test-final`` passes 11 of 11 runs on each revision, and the workload run
+gives 1,282 cycles a tile on both.

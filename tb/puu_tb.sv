@@ -346,6 +346,30 @@ module puu_tb;
       fail($sformatf("tile of %0d beats does not match expected tile %0d", count, tile));
   endfunction
 
+  // Cut tile after a core reset. We count host edges from the assertion, and a sample at edge k shows
+  // what edge k - 1 loaded. From edge 1 on only the closing beat may be loaded. It is due on edge 3, or
+  // on the edge that transfers a beat held on the port if that comes later.
+  bit cut_watch = 0;
+  real cut_reset_time = 0.0;
+  int cut_edge = 0;
+
+  function automatic void check_cut_tile();
+    automatic bit fresh = m_axis_tvalid && !holding;
+    automatic bit closing = {m_axis_tlast, m_axis_tuser, m_axis_tdata} === {2'b11, CLOSING_BEAT};
+    cut_edge++;
+    if (fresh && !closing && cut_edge >= 2) begin
+      fail($sformatf("data beat loaded at host edge %0d after the core reset, as beat %0d of its tile",
+                     cut_edge - 1, tile_position));
+      cut_watch = 0;
+    end else if (!m_axis_tvalid && tile_position > 0 && cut_edge >= 4) begin
+      fail($sformatf("cut tile of %0d beats not closed by host edge %0d after the core reset",
+                     tile_position, cut_edge - 1));
+      cut_watch = 0;
+    end else if ((closing && m_axis_tready) || (core_rst_n && !m_axis_tvalid)) begin
+      cut_watch = 0;
+    end
+  endfunction
+
   function automatic void check_strict(logic [63:0] data, bit last, bit user);
     automatic int tile = out_count / TILE_BEATS;
     automatic int beat = out_count % TILE_BEATS;
@@ -388,6 +412,9 @@ module puu_tb;
       end else begin
         if (holding && (!m_axis_tvalid || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_beat))
           fail("m_axis beat changed or withdrawn before its transfer");
+        // an edge at the instant of the assertion is not counted
+        if (cut_watch && $realtime > cut_reset_time)
+          check_cut_tile();
         if (taken) begin
           if (strict) begin
             check_strict(m_axis_tdata, m_axis_tlast, m_axis_tuser);
@@ -425,6 +452,9 @@ module puu_tb;
              core && host ? "both" : core ? "core" : "host", tile_position, current_segment,
              beat_index - segment_start[current_segment]);
     owed_floor = segment_tile[current_segment + 1];
+    cut_watch = core && !host && host_rst_n && armed;
+    cut_reset_time = $realtime;
+    cut_edge = 0;
     if (core) begin
       core_rst_n = 0;
       last_core_reset_time = $realtime;
@@ -641,8 +671,9 @@ module puu_tb;
     finish_stream();
   endtask
 
-  // each reset swept over successive cycles of a FIFO transfer
+  // each reset swept over successive cycles of a FIFO transfer, then beats held past a core reset
   task automatic run_reset_sweep();
+    int held_edges [3] = '{5, 11, 41};
     power_up();
     play_limit = segment_count;
     for (int offset = 0; offset < 8; offset++) begin
@@ -656,6 +687,20 @@ module puu_tb;
       @(posedge core_clk);
       repeat (offset) @(posedge host_clk);
       reset_pulse(0, 1, RESET_NS);
+    end
+
+    // The host stalls eight cycles before a core reset, so a beat is held at the assertion, and
+    // takes it on host edge 5, 11 or 41 after the release. Edge 5 is the first edge after the
+    // release has passed both host-side synchronizers.
+    foreach (held_edges[round]) begin
+      wait_beat_in_tile(100 + 100 * round);
+      ready_mode = READY_LOW;
+      host_cycles(8);
+      reset_pulse(1, 0, RESET_NS);
+      // the bench registers TREADY, so the beat moves two edges after the mode changes
+      host_cycles(held_edges[round] - 2);
+      #0.3;
+      ready_mode = READY_ALWAYS;
     end
     end_segments();
   endtask
