@@ -202,8 +202,9 @@ A flagged tile leaves with ``m_axis_tuser`` high on all its beats. So does a til
 configuration packet.
 
 Back-pressure. ``s_axis_tready`` is low while the core domain is in reset, while a configuration packet
-waits for its bank, and while the pipeline is stalled because the engine that the next tile goes to is
-still busy.
+waits for its bank, and while the pipeline is stalled. The pipeline stalls while the engine that the next
+tile goes to is still busy. In the final revision it also stalls for up to 71 core cycles when a tile with
+Q = 0 follows a tile with Q = 1, while the PDV quality finishes the earlier tile.
 
 Phase extraction
 ----------------

@@ -72,9 +72,20 @@ and the lane sum therefore use the configuration that the pixel's tile started w
 bank's last pixel has passed dispatch. After a core reset the newest configuration is the
 standard four-step one.
 
-The PDV unit adds 71 cycles of latency and no throughput loss. Its line buffer is flushed at the
-end of every tile, because otherwise the last tile before an idle input would wait for pixels that
-never come.
+Only tiles that rank by PDV pass through the PDV unit, which adds 71 cycles of latency to them and
+no throughput loss. Its line buffer is flushed at the end of every tile, because otherwise the last
+tile before an idle input would wait for pixels that never come. Tiles that rank by modulation go from
+the quality stages straight to the output buffer, so the line carries no key.
+
+A modulation-ranked tile must not overtake the tail of a PDV-ranked tile that is still in the line.
+While such a tile's next pixel would meet a tail there, the front end is held and the line steps on
+alone until the tail has left. The drain costs at most the line's 71 cycles (more only while dispatch
+also stalls), and it happens only where a modulation-ranked tile follows a PDV-ranked one. In the
+testbench's configuration run, for example, the five-step tile after the three-step PDV tile is held
+for 71 cycles, and the spacing of the tiles at the output changes by at most two cycles, because the
+engines set the rate. A PDV-ranked tile after a modulation-ranked one simply enters the line. The hold is
+decided a cycle ahead and folded into the advance register, so the advance that reaches the whole
+front end still comes straight from one flop.
 
 Dispatch keeps the best unmasked pixel of each tile (first in raster order on a tie) as the start
 pixel. A tile with no unmasked pixel goes straight to unload, and every pixel leaves flagged.
@@ -429,7 +440,7 @@ ties), and that of the final revision 108,358 (112,957). The engines are larger 
 engine. The PDV unit is about 11,500 cells and 208,000 um2, against 8,000 cells estimated. Its window
 needs the vertical difference of the row below the window, so the line holds two rows and two pixels of
 look-ahead (96 taps), full 16-bit phases up to the output tap and bits 15:4 with two borrow bits beyond
-it, with the mask and the key beside each phase up to the output. Valid, last and bank follow from the
+it, with the mask beside each phase up to the output. Valid, last and bank follow from the
 ages of the newest tile's first and last pixels rather than riding in the line. It adds 71 cycles of
 latency.
 

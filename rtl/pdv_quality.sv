@@ -1,9 +1,10 @@
-// Phase-derivative-variance quality. Pixels shift through a line of three rows of phases, and each
-// step we difference, square and sum the newest complete column and add the two columns before into
-// the 3 x 3 window of the pixel at tap 65, which four more stages turn into the variance and the key.
-// Only the mask and the key travel beside the phases, since valid, last and bank follow from the ages
-// of the newest first and last pixels. The line steps with every input pixel, and without one while a
-// finished tile's tail is still inside and the next tile has not begun, so each tile flushes by itself.
+// Phase-derivative-variance quality of the tiles that rank by PDV. Pixels shift through a line of
+// three rows of phases, and each step we difference, square and sum the newest complete column and
+// add the two columns before into the 3 x 3 window of the pixel at tap 65, which four more stages turn
+// into the variance and the key. Only the mask travels beside the phases, since valid, last and bank
+// follow from the ages of the newest first and last pixels. The line steps with every input pixel,
+// and without one while a finished tile's tail is still inside and the next tile has not begun, so
+// each tile flushes by itself. Tiles that rank by modulation never enter the line.
 
 module pdv_quality
   import puu_pkg::*;
@@ -15,7 +16,6 @@ module pdv_quality
 
   input  logic          in_valid,
   input  logic [15:0]   in_phase,
-  input  logic [7:0]    in_key,
   input  logic          in_mask,
   input  logic          in_last,
   input  logic          in_bank,
@@ -27,7 +27,8 @@ module pdv_quality
   output logic [7:0]    out_key,
   output logic          out_mask,
   output logic          out_last,
-  output logic          out_bank
+  output logic          out_bank,
+  output logic          tail_next
 );
 
   // Taps, in steps since a pixel came in
@@ -65,15 +66,14 @@ module pdv_quality
   logic                  older_bank;
   logic [9:0]            column_pixel;
   logic                  product_bank;
-  logic                  select_bank;
   logic                  output_bank;
   logic                  output_valid;
 
   // Line
   logic [15:0]           phase_line [OUTPUT + 1];
   upper_t                upper_line [OUTPUT + 1 : LINE - 1];
-  logic [7:0]            key_line [OUTPUT + 1];
   logic [OUTPUT:0]       mask_line;
+  logic [7:0]            output_key;
 
   // Column differences
   logic [4:0]            column_x;
@@ -117,13 +117,11 @@ module pdv_quality
   logic                  product_over;
   logic [27:0]           product;
   logic [7:0]            pdv_key;
-  logic                  pdv_select;
 
   // The newer tile holds the taps up to first_age while it comes in, and the last finished tile holds
   // those from last_age on. Tiles are longer than the line, so no older tile is ever inside.
   assign output_valid = (last_age <= 7'(OUTPUT)) | (tile_open & (first_age >= 7'(OUTPUT)));
   assign output_bank = (tile_open & (first_age < 7'(OUTPUT))) ? older_bank : newer_bank;
-  assign select_bank = (tile_open & (first_age < 7'(OUTPUT - 1))) ? older_bank : newer_bank;
   assign product_bank = (tile_open & (first_age < 7'(PRODUCT))) ? older_bank : newer_bank;
 
   // Step control
@@ -132,16 +130,24 @@ module pdv_quality
   assign tile_open = (input_pixel != 10'd0);
 
   // Empty steps stop once the next tile starts, because a gap inside a tile would break the
-  // rows apart. Its pixels then push the old tail out.
+  // rows apart. Its pixels then push the old tail out. The next value leaves the unit as well,
+  // because the quality unit decides its hold of a bypassed tile from it a cycle ahead.
+  always_comb begin
+    tail_next = tail_pending;
+    if (step) begin
+      if (in_valid & in_last) begin
+        tail_next = 1'b1;
+      end else if ((last_age == 7'(OUTPUT)) | tile_first) begin
+        tail_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_pending <= 1'b0;
-    end else if (step) begin
-      if (in_valid & in_last) begin
-        tail_pending <= 1'b1;
-      end else if ((last_age == 7'(OUTPUT)) | tile_first) begin
-        tail_pending <= 1'b0;
-      end
+    end else begin
+      tail_pending <= tail_next;
     end
   end
 
@@ -187,22 +193,18 @@ module pdv_quality
     if (!rst_n) begin
       for (int tap = 0; tap <= OUTPUT; tap++) begin
         phase_line[tap] <= '0;
-        key_line[tap] <= '0;
         mask_line[tap] <= 1'b0;
       end
+      output_key <= '0;
       for (int tap = OUTPUT + 1; tap < LINE; tap++) begin
         upper_line[tap] <= '0;
       end
     end else begin
       phase_line[0] <= in_phase;
-      key_line[0] <= in_key;
       mask_line[0] <= in_mask;
       for (int tap = 1; tap <= OUTPUT; tap++) begin
         phase_line[tap] <= phase_line[tap - 1];
         mask_line[tap] <= mask_line[tap - 1];
-      end
-      for (int tap = 1; tap < OUTPUT; tap++) begin
-        key_line[tap] <= key_line[tap - 1];
       end
       upper_line[OUTPUT + 1] <= '{
         phase:        phase_line[OUTPUT][15:4],
@@ -212,7 +214,7 @@ module pdv_quality
       for (int tap = OUTPUT + 2; tap < LINE; tap++) begin
         upper_line[tap] <= upper_line[tap - 1];
       end
-      key_line[OUTPUT] <= pdv_select ? pdv_key : key_line[OUTPUT - 1];
+      output_key <= pdv_key;
     end
   end
 
@@ -438,11 +440,10 @@ module pdv_quality
   // Kp = 255 - min(255, ((Vh + Vv) G) >> 16)
   assign product = 28'(product_low) + {product_high, 8'h00};
   assign pdv_key = (product_over | (product[27:24] != 4'd0)) ? 8'd0 : ~product[23:16];
-  assign pdv_select = bank_config[select_bank].select;
 
   assign out_valid = step & output_valid;
   assign out_phase = phase_line[OUTPUT];
-  assign out_key = key_line[OUTPUT];
+  assign out_key = output_key;
   assign out_mask = mask_line[OUTPUT];
   assign out_last = (last_age == 7'(OUTPUT));
   assign out_bank = output_bank;

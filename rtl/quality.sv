@@ -2,8 +2,9 @@
 // CORDIC magnitude scaled back by the normalization shift, the mask compares it with the
 // threshold and the key scales it by the quality scale, over three stages. A two-entry output
 // buffer drives the pix_* ports from registers, and its fill level sets the registered advance
-// that moves the whole front-end pipeline. In the final revision the pixels pass through the
-// PDV quality on their way to the buffer.
+// that moves the whole front-end pipeline. In the final revision the pixels of PDV-ranked tiles
+// pass through the PDV quality on their way to the buffer, and those of modulation-ranked tiles go
+// straight to it, once the PDV line has drained the tail of any earlier tile.
 
 module quality
   import puu_pkg::*;
@@ -77,6 +78,7 @@ module quality
   logic         push;
   logic         pop;
   logic [1:0]   fill_next;
+  logic         hold_next;
 
   // D = X << (L - 32), written as (X << 4) >> (36 - L) so that one right shift covers both signs
   assign scaled = {in_magnitude, 4'b0000};
@@ -143,27 +145,57 @@ module quality
   end
 
   // PDV quality in the final revision
+  // A modulation-ranked pixel must not pass the tail of an earlier PDV tile, so the front end is held
+  // while the key stage will hold such a pixel and the line a tail. The hold is decided a cycle ahead
+  // and folded into the advance register, because advance reaches the whole front end. The line
+  // steps on room alone, so it drains while the front end is held.
   if (puu_revision::PDV_ENABLE) begin : gen_pdv
+    logic   room;
+    logic   key_bypass;
+    logic   next_valid;
+    logic   next_bypass;
+    logic   tail_next;
+    logic   line_push;
+    pixel_t line_pixel;
+
+    assign key_bypass = ~bank_config[key_pixel.bank].select;
+    assign next_valid = advance ? part_valid : key_valid;
+    assign next_bypass = advance ? ~bank_config[part_bank].select : key_bypass;
+    assign hold_next = tail_next & next_valid & next_bypass;
+
     pdv_quality u_pdv_quality (
       .core_clk    (core_clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .advance     (advance),
-      .in_valid    (key_valid),
+      .advance     (room),
+      .in_valid    (key_valid & ~key_bypass),
       .in_phase    (key_pixel.phase),
-      .in_key      (key_pixel.key),
       .in_mask     (key_pixel.mask),
       .in_last     (key_pixel.last),
       .in_bank     (key_pixel.bank),
       .bank_config (bank_config),
-      .out_valid   (push),
-      .out_phase   (push_pixel.phase),
-      .out_key     (push_pixel.key),
-      .out_mask    (push_pixel.mask),
-      .out_last    (push_pixel.last),
-      .out_bank    (push_pixel.bank)
+      .out_valid   (line_push),
+      .out_phase   (line_pixel.phase),
+      .out_key     (line_pixel.key),
+      .out_mask    (line_pixel.mask),
+      .out_last    (line_pixel.last),
+      .out_bank    (line_pixel.bank),
+      .tail_next   (tail_next)
     );
+
+    // The hold keeps line and bypass pushes apart
+    assign push = line_push | (advance & key_valid & key_bypass);
+    assign push_pixel = line_push ? line_pixel : key_pixel;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        room <= 1'b0;
+      end else begin
+        room <= (fill_next < 2'd2);
+      end
+    end
   end else begin : gen_modulation
+    assign hold_next = 1'b0;
     assign push = advance & key_valid;
     assign push_pixel = key_pixel;
   end
@@ -191,7 +223,7 @@ module quality
         spare_valid <= 1'b1;
         spare_pixel <= push_pixel;
       end
-      advance <= (fill_next < 2'd2);
+      advance <= (fill_next < 2'd2) & ~hold_next;
     end
   end
 
