@@ -42,6 +42,18 @@ set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n
 # Reset pins, asserted and released without relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
+# Registers of the core units, the release registers aside
+set released_units {}
+foreach register [all_registers -edge_triggered] {
+    if {![string match {*_reset.released*} [get_full_name $register]]} {
+        lappend released_units $register
+    }
+}
+# Each core unit leaves reset through a release register, whose gate holds the unit's reset low at the edge
+# where the synchronizer releases, so that edge reaches no register but the release registers themselves
+# (proved on the release register by make proofs).
+set_false_path -from [get_cells u_core_reset.reset_second*] -to $released_units
+
 # Test ports, a quarter of the period
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_test_inputs

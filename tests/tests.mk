@@ -78,6 +78,13 @@ PROOF_DIR = $(BUILD)/proofs
 PDV_PROOF = yosys -q -p "script tests/proofs/pdv_quality.ys; \
 	sat -ignore_unknown_cells -verify -set partial_over 0 -prove partial_high[$(1)] 0 -show total,scale"
 
+# Proof that a release register's output stays low at the edge where its input rises, so the functional
+# constraints may drop the paths from the core reset synchronizer through the release gates. The planted
+# case takes the gate's output straight from the input and must fail.
+RESET_PROOF = yosys -q -p "read_slang $(1) tests/proofs/reset_release.sv --top reset_release; \
+	hierarchy -top reset_release; proc; flatten; opt_clean; async2sync; \
+	sat -tempinduct -set-init-zero -verify -prove held_low 1"
+
 .PHONY: proofs proofs_bad
 proofs:
 	@mkdir -p $(PROOF_DIR)
@@ -85,9 +92,23 @@ proofs:
 		&& grep -q 'no model found: SUCCESS' $(PROOF_DIR)/pdv_bit17.log \
 		&& echo "PASS pdv product: high half's bit 17 only with a saturating partial product" \
 		|| { echo "FAIL pdv product: see $(PROOF_DIR)/pdv_bit17.log"; exit 1; }
+	@$(call RESET_PROOF,rtl/reset_stage.sv) -l $(PROOF_DIR)/reset_release.log > /dev/null \
+		&& grep -q 'Induction step proven: SUCCESS' $(PROOF_DIR)/reset_release.log \
+		&& echo "PASS release register: output low at the edge where the input rises" \
+		|| { echo "FAIL release register: see $(PROOF_DIR)/reset_release.log"; exit 1; }
 
 proofs_bad:
 	@mkdir -p $(PROOF_DIR)
+	@sed 's/(released & rst_n_in)/rst_n_in/' rtl/reset_stage.sv > $(PROOF_DIR)/reset_stage_bad.sv
+	@if cmp -s rtl/reset_stage.sv $(PROOF_DIR)/reset_stage_bad.sv; then \
+		echo "selftest: 0 passed, 1 failed (release gate not found to plant the fault)"; exit 1; \
+	elif $(call RESET_PROOF,$(PROOF_DIR)/reset_stage_bad.sv) -l $(PROOF_DIR)/reset_release_bad.log > /dev/null; then \
+		echo "selftest: 0 passed, 1 failed (ungated release proved)"; exit 1; \
+	elif grep -q 'model found for base case: FAIL' $(PROOF_DIR)/reset_release_bad.log; then \
+		echo "selftest: 1 passed, 0 failed (ungated release has a counterexample)"; \
+	else \
+		echo "selftest: 0 passed, 1 failed (no result in $(PROOF_DIR)/reset_release_bad.log)"; exit 1; \
+	fi
 	@if $(call PDV_PROOF,16) -l $(PROOF_DIR)/pdv_bit16.log > /dev/null; then \
 		echo "selftest: 0 passed, 1 failed (bit 16 proved constant)"; exit 1; \
 	elif grep -q 'model found: FAIL' $(PROOF_DIR)/pdv_bit16.log; then \
