@@ -93,28 +93,125 @@ Hand-off views
 --------------
 
 Each revision is delivered with its own set of views and its own sign-off. ``make views REVISION=base``
-(or ``final``) writes them from the routed database into ``build/<revision>/views/``, with a SHA-1 list
-of the set.
+(or ``final``) writes them from the routed database into ``build/<revision>/views/`` and ends with a SHA-1
+list of the set (``puu.sha1``). The folder is emptied first, so it never mixes views of two databases.
 
-=============================  ==========================================================================
-File                           Contents
-=============================  ==========================================================================
-``puu.gds``                    the routed block
-``puu.v``, ``puu_power.v``     Verilog netlist, scan chains stitched, without and with supply pins (the
-                               second keeps fill cells, for LVS)
-``puu_func.sdc``,              constraints of the functional and the scan shift mode as the layout reads
-``puu_shift.sdc``              them
-``puu.lef``                    abstract with pins and supply straps, obstructed on Metal1 to TopMetal1
-                               over the outline but the keep-out
-``puu_<mode>_<corner>.lib``    Liberty timing model of each mode at the slow (1.08 V, 125 C) and fast
-                               (1.32 V, -40 C) corners, each written with only its own corner loaded
-``puu_slow.spef``,             parasitics of the routed block, at 1.12 and 0.88 times the extracted
-``puu_fast.spef``              capacitance
-=============================  ==========================================================================
+===============================  ========================================================================
+File                             Contents
+===============================  ========================================================================
+``puu.gds``                      the routed block with its rows filled by fill cells, and the kit's cell
+                                 and SRAM layouts merged in. It is the GDS that sign-off's DRC and LVS
+                                 read, and it has no metal fill for density
+``puu.v``                        Verilog netlist written from the routed database, scan chains
+                                 stitched, without supply pins and without the fill cells, which have
+                                 only supply pins
+``puu_power.v``                  the same netlist with ``VDD`` and ``VSS`` on every cell and the fill
+                                 cells kept, for LVS
+``puu_func.sdc``,                constraints of the functional and the scan shift mode as the layout
+``puu_shift.sdc``                reads them
+``puu.lef``                      abstract with outline, pins, supply straps, obstructions and antenna
+                                 figures
+``puu_<mode>_<corner>.lib``      Liberty timing model of each mode (``func``, ``shift``) at the slow,
+                                 typical and fast corner
+``puu_<corner>.spef``            parasitics of the routed block at the slow, typical and fast corner,
+                                 coupling included
+===============================  ========================================================================
 
-The timing models leave out exceptions that end inside the block, so they are slightly pessimistic.
-The written SDC names one internal register clock pin for the port budgets, so it must be read with the
-netlist beside it.
+The three corners are the kit's. The SPEF files come from one extraction of the routed database with the
+kit's extraction rules. The typical file is that extraction as it stands, and the slow and fast files
+carry sign-off's capacitance factors in their unit line. Resistance is the same in all three.
+
+=========  ==============  ===============  =======================
+Corner     Cells           SRAMs            Capacitance
+=========  ==============  ===============  =======================
+slow       1.08 V, 125 C   1.08 V, 125 C    1.12 x extracted
+typical    1.20 V, 25 C    1.20 V, 25 C     extracted
+fast       1.32 V, -40 C   1.32 V, -55 C    0.88 x extracted
+=========  ==============  ===============  =======================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model holds one cell, ``puu``, in a library named after its mode and corner (``puu_func_slow``).
+The router writes it from the routed database with the block's constraints, that corner's Liberty views
+and that corner's SPEF, each corner in a session of its own. With several corners loaded, the fast model
+took some of the slow corner's figures, its minimum period among them. The typical model is timed only
+here, since the layout stages time the slow and fast corners.
+
+==========================================  =============================================================
+Pins                                        Arcs
+==========================================  =============================================================
+``s_axis_tdata``, ``s_axis_tvalid``,        setup and hold against ``core_clk``
+``s_axis_tlast``, ``s_axis_tuser``,
+``scan_in[0]`` to ``scan_in[6]``
+``m_axis_tready``, ``scan_in[7]``           setup and hold against ``host_clk``
+``s_axis_tready``, ``scan_out[0]`` to       clock to output from ``core_clk``
+``scan_out[6]``
+``m_axis_tdata``, ``m_axis_tvalid``,        clock to output from ``host_clk``
+``m_axis_tlast``, ``m_axis_tuser``,
+``scan_out[7]``
+``core_rst_n``, ``host_rst_n``              setup against both clocks (recovery at the synchronizers), no
+                                            hold. The shift models have none, because both resets are held
+                                            released while the chains shift
+``scan_en``, ``test_mode``                  none, since each mode holds them constant
+``core_clk``, ``host_clk``                  minimum pulse width and minimum period, and the tree's
+                                            insertion delay as minimum and maximum clock tree paths
+==========================================  =============================================================
+
+Every output has two clock-to-output arcs. The early one is the arc marked ``sdf_cond : "1'b1"``, and a
+timer that reads both takes the later for setup and the earlier for hold. The arcs include the clock
+tree's latency, the extracted wires of their corner and the block's on-chip variation of 5% (early 0.95,
+late 1.05), so the top should not derate the block's instance again. They include no clock uncertainty,
+no driving cell and no load. The tables are indexed by the transition at each pin and by the load on each
+output, and the top supplies all three. To keep the board's driver out of the arcs, each model is written
+from a copy of the constraints without ``set_driving_cell``.
+
+The models leave out the exceptions that end inside the block. The output FIFO's crossing bounds touch no
+port and change nothing at the pins. The resets' bound does. Each reset pin is held to one core period up
+to its synchronizers, with clock latency ignored, and no Liberty arc can carry that. The reset arcs are
+therefore plain recovery checks against each clock pin with the clock latency in them, and the one
+against the other domain's clock pairs asynchronous edges. Inside the block the bound is met with a
+quarter of the period of the reset's own domain left for the path outside (1.67 ns for ``core_rst_n``
+and 2.5 ns for ``host_rst_n``, counted from the mean clock arrival at the registers). The top should
+hold its reset paths to that budget as asynchronous paths and not time them against these arcs.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are written by the router from the project's constraints of each mode, with the slow and
+fast corners loaded. They hold the block's clocks, uncertainty, derates, case analysis, board driver and
+load, port budgets and crossing exceptions as values, without the comments and reasons of the source
+files, and neither sources nor reads another file. The port budgets count from the mean clock arrival at
+the registers, so each budget names the clock pin of the register nearest that mean
+(``-reference_pin``). That pin and the exceptions name inner cells, so an SDC must be read with ``puu.v``
+beside it. The driving cell is written without a library name, so that the file reads at every corner.
+
+Abstract
+~~~~~~~~
+
+``puu.lef`` is a block of 2,460 x 1,760 um. Its 222 signal pins lie at the edges and on the layers given
+under Pins, and ``VDD`` (32 straps) and ``VSS`` (35 straps) are TopMetal1 pins. Metal1 to TopMetal1 are
+obstructed over the whole outline except the keep-out, and TopMetal2 is free. Every signal pin carries
+the antenna figures of the wiring behind it in its revision (gate and diffusion area, partial metal and
+cut areas, and the largest ratios).
+
+``make lef_compare`` compares the two revisions' abstracts line by line, leaving out only the lines that
+name the macro. The outline, the pins with their shapes, layers and directions, the supply straps and the
+obstructions are the same. The antenna figures are not. They differ on 219 of the 224 pins, because each
+revision wires the inside of its pins differently (``core_clk`` drives a gate area of 0.7254 um2 in the
+base revision and 1.4508 um2 in the final one). The two abstracts are therefore not interchangeable for a
+top-level antenna check, which must use the abstract of the revision that is placed.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views_check`` holds a revision's views to this section: the files and their checksums, the
+abstract's outline, pin edges and layers, obstructions and supply pins, the pins of the netlist and of
+every model against the abstract, the SDC files, the netlists' supplies and fill, each model's corner,
+the SPEF capacitance factors and the GDS outline. ``make model_check`` times each functional model as the
+only cell of a small wrapper under the budgets of ``puu_func.sdc`` and compares the worst setup and hold
+slack of every port group with a sign-off run on the same layout. Both revisions agree within 1.7% of the
+period at all three corners, and ``runs/model_check.rst`` has the figures.
 
 Not yet delivered
 -----------------

@@ -44,9 +44,18 @@ if {$view eq "layout"} {
 }
 
 # Constraints of one mode as the flow reads them, both corners loaded
+# The driving cells are written with the slow library's name, which a session at another corner lacks, so the
+# name is taken out and the cell is found in whichever library is loaded.
 if {$view eq "sdc"} {
     open_stage_corners 6_final
     write_sdc $views/$mode_name.sdc
+    set stream [open $views/$mode_name.sdc]
+    set text [read $stream]
+    close $stream
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set stream [open $views/$mode_name.sdc w]
+    puts -nonewline $stream $text
+    close $stream
     exit
 }
 
@@ -69,6 +78,14 @@ foreach file [glob [file dirname $sdc_file]/*.sdc] {
     close $copy
 }
 
+# The layout is timed at the slow and fast corners only. The typical model takes the kit's typical views and
+# the extraction itself, which the slow and fast parasitics scale by their capacitance factors.
+set typical_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib]
+set spef [expr {$corner eq "typical" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]
+
 define_corners $corner
 foreach lib [set ${corner}_libs] {
     read_liberty -corner $corner $lib
@@ -76,7 +93,7 @@ foreach lib [set ${corner}_libs] {
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $model_sdc/[file tail $sdc_file]
-read_spef -corner $corner $build/6_final_$corner.spef
+read_spef -corner $corner $spef
 
 report_checks -path_delay max -corner $corner -format end
 report_checks -path_delay min -corner $corner -format end
