@@ -329,17 +329,15 @@ Region                         y from   y to     Contents
 =============================  =======  =======  ===========================================================
 engine 0 row, MX (pins up)     3.8      122.6    engine 0's SRAMs on the south edge
 halo                           122.6    142.6    pin access
-band A                         142.6    403.4    engine 0's logic in the west half, engine 1's in the east
-                                                 half, so that each engine keeps its visited flags beside
-                                                 its own control
+band A                         142.6    403.4    engine 0's logic along the row below, engine 1's along the
+                                                 row above
 halo                           403.4    423.4    pin access
 engine 1 row, R0 (pins down)   423.4    542.1    engine 1's SRAMs
 well gap                       542.1    551.9    two cell rows between the back-to-back rows, kept free
 engine 2 row, MX (pins up)     551.9    670.7    engine 2's SRAMs
 halo                           670.7    690.7    pin access
-band B                         690.7    943.9    engine 2's logic in the west half, engine 3's in the east
-                                                 half, so that each engine keeps its visited flags beside
-                                                 its own control
+band B                         690.7    943.9    engine 2's logic along the row below, engine 3's along the
+                                                 row above
 halo                           943.9    963.9    pin access
 engine 3 row, R0 (pins down)   963.9    1,082.7  engine 3's SRAMs
 front end                      1,082.7  1,756.2  ingest and gearbox at the west edge, then lanes, lane sum,

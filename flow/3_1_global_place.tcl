@@ -31,8 +31,11 @@ proc unit_of {name} {
     if {[regexp {^gen_engine\[(\d)\]\.u_engine\.unload_(data|valid|last|error)\M} $name -> engine]} {
         return [expr {$engine < 2 ? "unload_a" : "unload_b"}]
     }
-    if {[regexp {^gen_engine(_reset)?\[(\d)\]\.} $name -> - engine]} {
-        return engine_$engine
+    if {[regexp {^gen_engine\[(\d)\]\.} $name -> engine]} {
+        return [expr {$engine < 2 ? "band_a" : "band_b"}]
+    }
+    if {[regexp {^gen_engine_reset\[(\d)\]\.} $name -> engine]} {
+        return [expr {$engine < 2 ? "band_a" : "band_b"}]
     }
     if {[regexp {^u_(dispatch|output)_reset\.} $name]} {
         return east_middle
@@ -142,10 +145,6 @@ foreach inst [$block getInsts] {
 
 # Regions
 # Engines 0 and 1 go to band A and engines 2 and 3 to band B, each band with the east column beside it.
-# Each band is cut at its middle into a west half for the even engine and an east half for the odd one.
-# With one region a band, the two engines interleaved along x and each engine's 1,024 visited flags went
-# to whichever end of the band the placer chose, 600 to 800 um from the engine's own control. Setup repair
-# then buffered those write paths, and how many engines drew the far end changed from run to run.
 # Dispatch and output mux sit in the east column between them, level with the engines' middle, and the
 # FIFO and host logic in its north end, which reaches 300 um west into the front end. The front end lies
 # north of engine 3's row, so that nothing but the east column's buses crosses a macro row. The placer
@@ -156,13 +155,10 @@ foreach inst [$block getInsts] {
 # register inputs and the mux sees short ones.
 set east_reach [expr {$east_column - round(300.0 * $dbu)}]
 set unload_left [expr {[$core xMax] - round($unload_width * $dbu)}]
-set engine_split [expr {([$core xMin] + $unload_left) / 2}]
 set regions [dict create \
-    engine_0 [list [$core xMin] $row_top(0) $engine_split $row_bottom(1)] \
-    engine_1 [list $engine_split $row_top(0) $unload_left $row_bottom(1)] \
+    band_a [list [$core xMin] $row_top(0) $unload_left $row_bottom(1)] \
     unload_a [list $unload_left $row_top(0) [$core xMax] $row_bottom(1)] \
-    engine_2 [list [$core xMin] $row_top(2) $engine_split $row_bottom(3)] \
-    engine_3 [list $engine_split $row_top(2) $unload_left $row_bottom(3)] \
+    band_b [list [$core xMin] $row_top(2) $unload_left $row_bottom(3)] \
     unload_b [list $unload_left $row_top(2) [$core xMax] $row_bottom(3)] \
     east_middle [list $east_column $row_bottom(1) [$core xMax] $row_top(2)] \
     east_north [list $east_reach $row_bottom(3) [$core xMax] [$core yMax]] \
