@@ -96,6 +96,10 @@ set sram_clock_lift 3
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.08
+# Registers of each engine's push decision, clocked two buffers late (about 0.2 ns at the slow corner)
+set skewed_registers {push_h0* push_v0* visited_h1* beat_visited*}
+set skew_buffer sg13g2_buf_2
+set skew_buffers 2
 # After routing, with the extracted wires, setup is repaired to a margin above zero, in up to three rounds
 set eco_setup_margin 0.15
 set eco_rounds 3
