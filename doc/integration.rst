@@ -192,15 +192,21 @@ Abstract
 ``puu.lef`` is a block of 2,460 x 1,760 um. Its 222 signal pins lie at the edges and on the layers given
 under Pins, and ``VDD`` (32 straps) and ``VSS`` (35 straps) are TopMetal1 pins. Metal1 to TopMetal1 are
 obstructed over the whole outline except the keep-out, and TopMetal2 is free. Every signal pin carries
-the antenna figures of the wiring behind it in its revision (gate and diffusion area, partial metal and
-cut areas, and the largest ratios).
+the antenna figures of the wiring behind it (gate and diffusion area, partial metal and cut areas, and the
+largest ratios).
+
+That wiring is the same in both revisions. Each signal pin drives, or is driven by, one buffer alone. The
+buffer is placed from the pin's position only, in the core row level with a west or east pin and under a
+south pin, and it is fixed there with 4.8 um kept free of other cells around it. Data, reset and test pins
+take ``sg13g2_buf_4``, and the two clock pins take ``sg13g2_buf_8``, which is the root of the clock tree.
+Repair leaves these buffers and the pins' own nets alone, so the router draws the same short wire behind
+every pin in both revisions. For example, ``core_clk`` drives a gate area of 0.7254 um2 through 1.40 um2 of
+Metal2 in both.
 
 ``make lef_compare`` compares the two revisions' abstracts line by line, leaving out only the lines that
-name the macro. The outline, the pins with their shapes, layers and directions, the supply straps and the
-obstructions are the same. The antenna figures are not. They differ on 219 of the 224 pins, because each
-revision wires the inside of its pins differently (``core_clk`` drives a gate area of 0.7254 um2 in the
-base revision and 1.4508 um2 in the final one). The two abstracts are therefore not interchangeable for a
-top-level antenna check, which must use the abstract of the revision that is placed.
+name the macro. The outline, the pins with their shapes, layers, directions and antenna figures, the supply
+straps and the obstructions are all the same, so either abstract serves at the top level for both
+revisions, the antenna check included.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

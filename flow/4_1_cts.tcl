@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
             break
         }
         set net [[[$driver getInst] findITerm A] getNet]
+        # A clock pin's own net stays between the pin and its fixed buffer
+        if {[$net isDoNotTouch]} {
+            break
+        }
         if {!$inverted} {
             set target $net
             set target_level $level

@@ -78,6 +78,11 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set max_wire_length 1000
+# Every signal pin drives or is driven by one fixed buffer placed from the pin alone, with this much free
+# around it, so that both revisions draw the same wire behind each pin and their abstracts agree
+set port_buffer sg13g2_buf_4
+set clock_port_buffer sg13g2_buf_8
+set port_buffer_clearance 4.8
 set unload_width 80.0
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
