@@ -81,8 +81,8 @@ then fixed. Run names are those of the testbench.
      - Regions are sized from the final revision's cell area by region. Dispatch, output mux and FIFO
        go to the east column, and halos sit on pin sides only.
      - floorplan check, and the final revision's placement density map and region densities in the
-       frozen outline (``runs/freeze_closure.rst``: front end 68%, bands 61 and 63%, no global-route
-       overflow)
+       frozen outline (run record "Timing closure of the base revision and the outline freeze": front
+       end 68%, bands 61 and 63%, no global-route overflow)
    * - The locked cell ceiling is twice each revision's estimate, so the size check would pass a
        netlist far larger than one level of sign-off fits.
      - moderate
@@ -150,3 +150,19 @@ then fixed. Run names are those of the testbench.
      - Both resets are held released while the chains shift, as a reset would clear the data being
        shifted, and the shift constraints say so.
      - sign-off slack in the shift mode, and the scan shift check with both resets high
+   * - A core reset while the host holds a beat of a tile with ``m_axis_tready`` low owes the host a
+       closing beat, but the host side sent it only while the reset's copy in its domain was asserted.
+       A beat held past the fourth host edge after the release ended with no closing beat, and the cut
+       tile ran on into the next tile.
+     - major
+     - The closing beat stays owed until it is loaded or the held beat ends the tile. The interface
+       specification states within how many host edges the cut tile is closed.
+     - reset_sweep (three core resets whose held beat is taken 4, 10 and 40 host cycles after the
+       release) and the cut-tile timing check in every reset run
+   * - The gate that holds a unit's reset low until its release register is set also carried the
+       synchronizer's release edge, which the timer counted across the die (-1.65 ns at placement in
+       the final revision) although the gate masks it.
+     - minor
+     - The functional constraints drop the paths from the synchronizer to every register but the
+       release registers, and an induction proof on the release register shows the mask holds.
+     - make proofs and make proofs_bad, and sign-off slack on both revisions

@@ -53,15 +53,15 @@ obstructs Metal1 to TopMetal1 over the rest of the outline. TopMetal2 is free ov
 Pins
 ----
 
-======================================  =====  ======  ======================================================
-Pins                                    Edge   Layer   Placement
-======================================  =====  ======  ======================================================
-``s_axis_*`` (132)                      west   Metal3  y 1,100 to 1,740
-``m_axis_*`` (68), ``host_clk``         east   Metal3  y 500 to 1,390, below the keep-out
+========================================  =====  ======  ================================================
+Pins                                      Edge   Layer   Placement
+========================================  =====  ======  ================================================
+``s_axis_*`` (132)                        west   Metal3  y 1,100 to 1,740
+``m_axis_*`` (68), ``host_clk``           east   Metal3  y 500 to 1,390, below the keep-out
 ``core_clk``, ``scan_en``, ``test_mode``  south  Metal2  between engine 0's first two SRAMs, x 799 to 839
-``scan_in``, ``scan_out`` (16)          south  Metal2  between engine 0's second and third SRAMs
-``core_rst_n``, ``host_rst_n``          south  Metal2  x 2,320 to 2,420, below the east column
-======================================  =====  ======  ======================================================
+``scan_in``, ``scan_out`` (16)            south  Metal2  between engine 0's second and third SRAMs
+``core_rst_n``, ``host_rst_n``            south  Metal2  x 2,320 to 2,420, below the east column
+========================================  =====  ======  ================================================
 
 The supply pins are described under Power. The exact pin
 coordinates are in the LEF abstract, and both revisions' abstracts are identical in pins.
@@ -86,7 +86,7 @@ Every flop is a scan flop, in eight chains. Chains 0 to 6 are on ``core_clk`` an
 length. Chain 7 holds the ``host_clk`` flops. No chain crosses a clock domain. Every clock gate is
 forced open by ``scan_en``. Two modes are constrained, functional (``scan_en`` = 0, ``test_mode`` = 0)
 and scan shift at 25 MHz on both clocks (``scan_en`` = 1, ``test_mode`` = 1). Chains 0 to 6 hold 1,959
-or 1,960 flops in the base revision and 2,331 or 2,332 in the final one, and chain 7 holds 94 in both.
+or 1,960 flops in the base revision and 2,251 or 2,252 in the final one, and chain 7 holds 95 in both.
 The chains' order is written with each layout (``scan_chains.txt``).
 
 Hand-off views
@@ -217,7 +217,7 @@ every model against the abstract, the SDC files, the netlists' supplies and fill
 the SPEF capacitance factors and the GDS outline. ``make model_check`` times each functional model as the
 only cell of a small wrapper under the budgets of ``puu_func.sdc`` and compares the worst setup and hold
 slack of every port group with a sign-off run on the same layout. Both revisions agree within 1.7% of the
-period at all three corners, and ``runs/model_check.rst`` has the figures.
+period at all three corners, and the run record "Timing models against sign-off" has the figures.
 
 Not yet delivered
 -----------------

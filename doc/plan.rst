@@ -297,24 +297,25 @@ Frozen outline
 The outline is frozen with the RTL (see the README for the commit) at 2,460 x 1,760 um, 1.398 : 1, a die
 area of 4,329,600 um2. The core less SRAMs and keep-out is 3.146 mm2. The measured areas at placement are:
 
-========  =====================  ===============  ===========================  ===========
-Revision  Cells placed           Cell area (mm2)  Utilization (placed / entry)  Target
-========  =====================  ===============  ===========================  ===========
-base      114,508                1.773            56.4% / 52.9%                57%
-final     129,418                2.054            65.3% / 61.1%                near 62%
-========  =====================  ===============  ===========================  ===========
+========  ============  ===============  =============================  ===========
+Revision  Cells placed  Cell area (mm2)  Utilization (placed / entry)   Target
+========  ============  ===============  =============================  ===========
+base      115,433       1.779            56.6% / 53.0%                  57%
+final     127,731       2.009            63.9% / 60.2%                  near 62%
+========  ============  ===============  =============================  ===========
 
 The entry figure is the synthesized netlist's area with its scan flops, over the same 3.146 mm2, before
 placement adds buffers and resizes cells.
 
-The base starts at 57% as the specification asks. The final revision lands 3.3 points above "near 62%",
-because its PDV unit takes about 12% of the base's cell area where the estimate was 8% (see Size). The
-unit was reworked once to about two thirds of its first area, with the same function. What remains is
-mostly storage that the 3 x 3 window needs (full phases for 71 steps, the row above, and the mask and key
-beside each phase). One further step would need an architecture change: in tiles that rank by
-modulation the PDV line is not needed, and a bypass there would drop the 71 x 8 key flops (about
-0.036 mm2, 1.1 points), at the cost of a stall whenever the select changes. We have not made that change,
-and the final revision's utilization stands as an open item.
+The base starts at 57% as the specification asks. The final revision places at 63.9%, inside the
+check's 60 to 64% but 1.9 points above "near 62%", because its PDV unit takes about 10% of the base's cell
+area where the estimate was 8% (see Size). The unit was first reworked to about two thirds of its first
+area, with the same function, and then modulation-ranked tiles were made to bypass its line, which
+dropped the 71 x 8 key line. A region for each engine in place of one for each band, and dropping the
+reset release paths that the release registers mask, were tried as well. The run record "Final revision
+utilization" gives the figures of each step. What remains is mostly storage that the 3 x 3 window needs
+(full phases for 71 steps, the row above, and the mask). Placement alone moves the figure by about half
+a point between runs of nearly the same netlist.
 
 Each engine's three macros form one row, so that the engine's logic sits along its own macros' pins. The
 phase, quality-and-wrap and link macros sit west to east with 60 um gaps, so the link
@@ -421,23 +422,23 @@ TopMetal2 along the straps lowers the drop further.
 Size
 ----
 
-The plan's estimates and the syntheses of the frozen RTL (slow corner, 6.666 ns, units kept as separate
-modules for the count) are below. Cells are counted without buffers and ties, as the sign-off size check
+The plan's estimates and the syntheses of the RTL (slow corner, 6.666 ns, units kept as separate modules
+for the count) are below, with the final front end after the PDV key-line bypass. Cells are counted without buffers and ties, as the sign-off size check
 counts them.
 
 =====================================  ===============  ============  =============
 Unit                                   Cells, estimate  Base          Final
 =====================================  ===============  ============  =============
-front end (ingest to quality, lanes)   47,000           38,468        50,013
+front end (ingest to quality, lanes)   47,000           38,468        49,603
 four engines                           43,000           53,712        53,788
 dispatch, output mux, FIFO, host side  4,000            6,014         6,404
-total                                  about 94,000     98,194        110,205
+total                                  about 94,000     98,194        109,795
 =====================================  ===============  ============  =============
 
-The flat synthesis of the base, which goes to layout, has 96,644 such cells (101,219 with buffers and
-ties), and that of the final revision 108,358 (112,957). The engines are larger than planned because the
+The flat synthesis of the base, which goes to layout, has 97,434 such cells (101,851 with buffers and
+ties), and that of the final revision 108,729 (112,988). The engines are larger than planned because the
 1,024 visited flags, with their write enables and two lookup ports, take about 7,000 cells in each
-engine. The PDV unit is about 11,500 cells and 208,000 um2, against 8,000 cells estimated. Its window
+engine. The PDV unit is about 11,100 cells and 178,000 um2, against 8,000 cells estimated. Its window
 needs the vertical difference of the row below the window, so the line holds two rows and two pixels of
 look-ahead (96 taps), full 16-bit phases up to the output tap and bits 15:4 with two borrow bits beyond
 it, with the mask beside each phase up to the output. Valid, last and bank follow from the
