@@ -1,32 +1,52 @@
-# Whole sign-off of both revisions
+# Whole sign-off of both revisions, as a release
 
 REVISIONS = base final
-SIGNOFF_CORES = 8
+SIGNOFF_CORES = 14
+SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 
 # Every step runs even when an earlier one failed, so that one run lists all the open work. A revision that
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
-# any verdict was short of SIGNOFF PASS. Sign-off runs one revision at a time, since each takes most of
-# the machine's memory.
+# any verdict was short of SIGNOFF PASS. The two layouts build side by side, eight threads each. The
+# sign-off runs follow one at a time with most of the machine, since each takes much of its memory, and
+# the project's own checks come last. Each step's time goes to the log.
 signoff:
-	@failed=""; \
+	@mkdir -p $(BUILD)/signoff; : > $(SIGNOFF_LOG); \
+	stamp() { echo "$$(date -u +%H:%M:%S) $$*" | tee -a $(SIGNOFF_LOG); }; \
+	failed=""; \
+	stamp "layouts of $(REVISIONS), side by side"; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) --no-print-directory clean REVISION=$$revision; \
-		$(MAKE) --no-print-directory gds views REVISION=$$revision || failed="$$failed build_$$revision"; \
+		( $(MAKE) --no-print-directory clean REVISION=$$revision; \
+		  $(MAKE) --no-print-directory gds views REVISION=$$revision > $(BUILD)/signoff/build_$$revision.log 2>&1 \
+			|| touch $(BUILD)/signoff/build_$$revision.failed ) & \
 	done; \
-	mkdir -p $(BUILD)/signoff; \
+	wait; \
+	for revision in $(REVISIONS); do \
+		if [ -e $(BUILD)/signoff/build_$$revision.failed ]; then \
+			rm -f $(BUILD)/signoff/build_$$revision.failed; failed="$$failed build_$$revision"; \
+			tail -20 $(BUILD)/signoff/build_$$revision.log; \
+		fi; \
+	done; \
+	stamp "layouts done:$${failed:- both built}"; \
 	for revision in $(REVISIONS); do \
 		log=$(BUILD)/signoff/puu_$$revision.log; \
 		case "$$failed " in \
-			*" build_$$revision "*) echo "puu_$$revision: not built, sign-off not run"; failed="$$failed signoff_$$revision"; continue;; \
+			*" build_$$revision "*) stamp "puu_$$revision: not built, sign-off not run"; failed="$$failed signoff_$$revision"; continue;; \
 		esac; \
-		echo "signoff run signoff/puu_$$revision.toml --record -j $(SIGNOFF_CORES) > $$log"; \
-		signoff run signoff/puu_$$revision.toml --record -j $(SIGNOFF_CORES) > $$log 2>&1; \
-		tail -1 $$log; \
+		stamp "signoff run signoff/puu_$$revision.toml --release --record -j $(SIGNOFF_CORES)"; \
+		signoff run signoff/puu_$$revision.toml --release --record -j $(SIGNOFF_CORES) > $$log 2>&1; \
+		stamp "$$(tail -1 $$log)"; \
 		tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff_$$revision"; \
 	done; \
 	for revision in $(REVISIONS); do \
-		$(MAKE) --no-print-directory checks REVISION=$$revision || failed="$$failed checks_$$revision"; \
-		$(MAKE) --no-print-directory equiv REVISION=$$revision || failed="$$failed equiv_$$revision"; \
+		for check in checks equiv views_check model_check; do \
+			stamp "make $$check REVISION=$$revision"; \
+			$(MAKE) --no-print-directory $$check REVISION=$$revision >> $(SIGNOFF_LOG) 2>&1 \
+				|| { failed="$$failed $${check}_$$revision"; stamp "make $$check REVISION=$$revision failed"; }; \
+		done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	stamp "make lef_compare"; \
+	$(MAKE) --no-print-directory lef_compare >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed lef_compare"; \
+	stamp "make proofs"; \
+	$(MAKE) --no-print-directory proofs >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed proofs"; \
+	if [ -n "$$failed" ]; then stamp "make signoff: failed:$$failed"; exit 1; fi; \
+	stamp "make signoff: every step passed"
