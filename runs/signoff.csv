@@ -15,3 +15,19 @@ puu_base,setup_slack_ns,0.28033
 puu_base,synth_cells,101207
 puu_base,timed_endpoints,72202
 puu_base,wire_length_um,6.80137e+06
+puu_final,bench_cycles_per_tile,1282
+puu_final,bench_steady_end_ns,144044
+puu_final,bench_steady_start_ns,75704
+puu_final,cell_area_um2,2.1242e+06
+puu_final,core_area_um2,4.28854e+06
+puu_final,die_area_um2,4.3296e+06
+puu_final,excepted_endpoints,16061
+puu_final,exceptions,14
+puu_final,hold_slack_ns,0.127834
+puu_final,max_delays_ns,6.666
+puu_final,period_ns,6.666
+puu_final,power_mw,116.532
+puu_final,setup_slack_ns,0.069386
+puu_final,synth_cells,112976
+puu_final,timed_endpoints,82453
+puu_final,wire_length_um,6.86363e+06
