@@ -216,8 +216,11 @@ abstract's outline, pin edges and layers, obstructions and supply pins, the pins
 every model against the abstract, the SDC files, the netlists' supplies and fill, each model's corner,
 the SPEF capacitance factors and the GDS outline. ``make model_check`` times each functional model as the
 only cell of a small wrapper under the budgets of ``puu_func.sdc`` and compares the worst setup and hold
-slack of every port group with a sign-off run on the same layout. Both revisions agree within 1.7% of the
-period at all three corners, and the run record "Timing models against sign-off" has the figures.
+slack of every port group with a sign-off run on the same layout, the inputs with the routed block timed
+from its ports on sign-off's parasitics. The base revision agrees within 1.7% of the period at all three
+corners and the final one within 2.1%, and the run record "Timing models against sign-off" has the
+figures. The largest difference is the final revision's ingest hold at the slow corner, where the model
+reads 0.14 ns better than the block, so the top should keep its own hold margin on that stream.
 
 Not yet delivered
 -----------------

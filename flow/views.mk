@@ -73,7 +73,7 @@ views_check_bad:
 
 model_check_bad:
 	@rm -rf $(VIEWS_BAD_DIR)/model && mkdir -p $(VIEWS_BAD_DIR)/model
-	@cp $(VIEWS_DIR)/puu_func.sdc $(VIEWS_BAD_DIR)/model/
+	@cp $(VIEWS_DIR)/puu_func.sdc $(VIEWS_DIR)/puu.v $(VIEWS_BAD_DIR)/model/
 	@python3 tests/views/plant_faults.py model $(VIEWS_DIR)/puu_func_slow.lib $(VIEWS_BAD_DIR)/model/puu_func_slow.lib
 	@python3 tests/views/compare_model.py --views $(VIEWS_BAD_DIR)/model --signoff $(MODEL_SIGNOFF) \
 		--work $(VIEWS_BAD_DIR)/model/work --corners slow > $(VIEWS_BAD_DIR)/model/check.log; \

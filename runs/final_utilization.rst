@@ -53,11 +53,13 @@ key line bypass, engine regions             (scratch)    128,384       64.4%    
 key line bypass, engine regions, reset      e96d05f      128,917       64.4%        -1.397 / -370.3
 paths
 key line bypass, reset paths                b105f9b      127,747       63.8%        -0.878 / -53.2
+the same, with a fixed buffer on every pin  5043ae0      127,731       63.9%        -1.200 / -215.8
 ==========================================  ===========  ============  ===========  =====================
 
-The scratch rows ran from a copy of the flow with the one change named. The base revision places at
-56.5% at commit b105f9b (56.4% on the frozen RTL). The final revision now passes the floorplan check at
-63.8%, 1.8 points above "near 62%". What remains is mostly the PDV unit's storage for its 3 x 3 window
+The scratch rows ran from a copy of the flow with the one change named. The port buffers of the last row
+make the two revisions' abstracts equal and are not aimed at area. The base revision places at 56.6% at
+commit 5043ae0 (56.4% on the frozen RTL). The final revision now passes the floorplan check at 63.9%,
+1.9 points above "near 62%". What remains is mostly the PDV unit's storage for its 3 x 3 window
 (full phases for 71 steps, the row above and the mask), about 11,000 cells where 8,000 were estimated.
 Placement alone moves the figure by about half a point between runs of nearly the same netlist, as the
 rows above show.

@@ -41,100 +41,153 @@ fast corner, base           SDC not read, no figures   16 checks within 0.9%
 typical model               none                       written, within 1.2%
 ==========================  =========================  ===========================
 
-Results
--------
+Results on the layouts of 79b943f
+---------------------------------
 
-Every group agrees within 1.7% of its period on both revisions. Most differences leave the model
-slightly pessimistic, by up to 0.14 ns (``m_axis_tready`` setup on the final revision at the slow corner).
-Where the model reads better than sign-off, it is by 0.09 ns at most (``scan_out[7]`` setup, same
-revision and corner). At the typical corner, which sign-off also times, the largest difference is 1.2%
-on the base revision and 1.0% on the final one.
+Every group agreed within 1.7% of its period on both revisions. Most differences left the model slightly
+pessimistic, by up to 0.14 ns (``m_axis_tready`` setup on the final revision at the slow corner).
+
+Results on the layouts of 5043ae0
+---------------------------------
+
+The layouts were built again with a fixed buffer on every pin, the PDV key-line bypass and the engines'
+useful skew. Sign-off's side is the base revision's run ``--only function,logic,timing,layout,lvs`` and
+the final revision's whole run, both on commit 187c710, whose layouts are those of 5043ae0.
+
+The first comparison failed on the base revision: ``s_axis inputs`` at the slow corner read +1.426 ns in
+the model and +1.830 ns in sign-off (-6.1% of the period). The fault was in the check, not the model.
+Sign-off lists one path an endpoint, so an input port shows there only where its path is the worst into
+its register, and the worst input paths of this layout end at ``u_ingest.s_axis_tready`` and
+``buffer_count``, whose worst paths are internal. The check now times the routed netlist itself from its
+ports, with sign-off's parasitics of the corner and the views' SDC, and takes the inputs' reference from
+that. Outputs still come from sign-off's own report. With the inputs timed so, the same group reads
++1.442 ns against the model's +1.426 ns (-0.3%).
+
+Every group now agrees within 1.7% of its period on the base revision and 2.1% on the final one (54 of 54
+items each). The largest difference is ``s_axis inputs`` hold at the slow corner on the final revision,
+where the model reads 0.139 ns better than the block (+0.531 against +0.393 ns). It is inside the 3%
+limit, but it is on the optimistic side, so a top level should keep its own hold margin on the ingest
+stream.
 
 Base revision:
 
-==============  ======  =====  ==========  =============  ===============  ===========
-Port group      Corner  Check  Model (ns)  Sign-off (ns)  Difference (ns)  % of period
-==============  ======  =====  ==========  =============  ===============  ===========
-s_axis inputs   slow    setup  +1.523      +1.581         -0.058           -0.9
-s_axis inputs   slow    hold   +0.560      +0.597         -0.037           -0.6
-s_axis_tready   slow    setup  +2.350      +2.467         -0.116           -1.7
-s_axis_tready   slow    hold   +0.952      +1.031         -0.080           -1.2
-m_axis outputs  slow    setup  +3.201      +3.123         +0.078           +0.8
-m_axis outputs  slow    hold   +0.469      +0.497         -0.028           -0.3
-m_axis_tready   slow    setup  +1.278      +1.399         -0.121           -1.2
-m_axis_tready   slow    hold   +0.535      +0.566         -0.031           -0.3
-scan_in 0-6     slow    setup  +2.954      +2.914         +0.040           +0.6
-scan_in 0-6     slow    hold   +0.562      +0.596         -0.034           -0.5
-scan_in 7       slow    setup  +6.220      +6.280         -0.061           -0.6
-scan_in 7       slow    hold   +0.520      +0.488         +0.033           +0.3
-scan_out 0-6    slow    setup  +2.362      +2.378         -0.015           -0.2
-scan_out 0-6    slow    hold   +1.046      +1.132         -0.086           -1.3
-scan_out 7      slow    setup  +5.262      +5.223         +0.039           +0.4
-scan_out 7      slow    hold   +1.604      +1.585         +0.019           +0.2
-s_axis inputs   fast    setup  +2.897      +2.932         -0.035           -0.5
-s_axis inputs   fast    hold   +0.184      +0.211         -0.026           -0.4
-s_axis_tready   fast    setup  +3.234      +3.294         -0.060           -0.9
-s_axis_tready   fast    hold   +0.304      +0.345         -0.042           -0.6
-m_axis outputs  fast    setup  +4.483      +4.468         +0.015           +0.2
-m_axis outputs  fast    hold   +0.155      +0.171         -0.015           -0.2
-m_axis_tready   fast    setup  +3.668      +3.734         -0.066           -0.7
-m_axis_tready   fast    hold   +0.183      +0.200         -0.017           -0.2
-scan_in 0-6     fast    setup  +4.133      +4.124         +0.009           +0.1
-scan_in 0-6     fast    hold   +0.186      +0.212         -0.026           -0.4
-scan_in 7       fast    setup  +6.841      +6.859         -0.018           -0.2
-scan_in 7       fast    hold   +0.147      +0.144         +0.004           +0.0
-scan_out 0-6    fast    setup  +3.920      +3.945         -0.025           -0.4
-scan_out 0-6    fast    hold   +0.331      +0.376         -0.045           -0.7
-scan_out 7      fast    setup  +6.490      +6.485         +0.005           +0.1
-scan_out 7      fast    hold   +0.548      +0.548         +0.000           +0.0
-==============  ======  =====  ==========  =============  ===============  ===========
+==============  =======  =====  ==========  =============  ===============  ===========
+Port group      Corner   Check  Model (ns)  Sign-off (ns)  Difference (ns)  % of period
+==============  =======  =====  ==========  =============  ===============  ===========
+s_axis inputs   slow     setup  +1.426      +1.442         -0.017           -0.3
+s_axis inputs   slow     hold   +0.584      +0.530         +0.055           +0.8
+s_axis_tready   slow     setup  +2.367      +2.477         -0.109           -1.6
+s_axis_tready   slow     hold   +0.868      +0.964         -0.096           -1.4
+m_axis outputs  slow     setup  +3.218      +3.128         +0.090           +0.9
+m_axis outputs  slow     hold   +0.528      +0.550         -0.022           -0.2
+m_axis_tready   slow     setup  +1.481      +1.500         -0.019           -0.2
+m_axis_tready   slow     hold   +0.683      +0.658         +0.025           +0.2
+scan_in 0-6     slow     setup  +3.168      +3.191         -0.023           -0.3
+scan_in 0-6     slow     hold   +0.601      +0.532         +0.069           +1.0
+scan_in 7       slow     setup  +6.391      +6.412         -0.021           -0.2
+scan_in 7       slow     hold   +0.416      +0.379         +0.037           +0.4
+scan_out 0-6    slow     setup  +1.811      +1.826         -0.014           -0.2
+scan_out 0-6    slow     hold   +0.817      +0.930         -0.113           -1.7
+scan_out 7      slow     setup  +4.397      +4.298         +0.099           +1.0
+scan_out 7      slow     hold   +2.352      +2.295         +0.057           +0.6
+s_axis inputs   typical  setup  +2.347      +2.358         -0.011           -0.2
+s_axis inputs   typical  hold   +0.343      +0.298         +0.045           +0.7
+s_axis_tready   typical  setup  +2.924      +2.998         -0.075           -1.1
+s_axis_tready   typical  hold   +0.468      +0.537         -0.069           -1.0
+m_axis outputs  typical  setup  +4.025      +3.979         +0.045           +0.5
+m_axis outputs  typical  hold   +0.299      +0.315         -0.016           -0.2
+m_axis_tready   typical  setup  +2.933      +2.941         -0.008           -0.1
+m_axis_tready   typical  hold   +0.404      +0.389         +0.015           +0.1
+scan_in 0-6     typical  setup  +3.795      +3.810         -0.015           -0.2
+scan_in 0-6     typical  hold   +0.358      +0.307         +0.050           +0.8
+scan_in 7       typical  setup  +6.702      +6.711         -0.009           -0.1
+scan_in 7       typical  hold   +0.244      +0.222         +0.022           +0.2
+scan_out 0-6    typical  setup  +3.017      +3.036         -0.018           -0.3
+scan_out 0-6    typical  hold   +0.447      +0.526         -0.079           -1.2
+scan_out 7      typical  setup  +5.544      +5.490         +0.054           +0.5
+scan_out 7      typical  hold   +1.329      +1.301         +0.028           +0.3
+s_axis inputs   fast     setup  +2.859      +2.863         -0.004           -0.1
+s_axis inputs   fast     hold   +0.209      +0.177         +0.032           +0.5
+s_axis_tready   fast     setup  +3.239      +3.293         -0.054           -0.8
+s_axis_tready   fast     hold   +0.265      +0.317         -0.053           -0.8
+m_axis outputs  fast     setup  +4.483      +4.466         +0.017           +0.2
+m_axis outputs  fast     hold   +0.171      +0.185         -0.013           -0.1
+m_axis_tready   fast     setup  +3.744      +3.744         -0.000           -0.0
+m_axis_tready   fast     hold   +0.244      +0.235         +0.009           +0.1
+scan_in 0-6     fast     setup  +4.134      +4.140         -0.005           -0.1
+scan_in 0-6     fast     hold   +0.221      +0.186         +0.035           +0.5
+scan_in 7       fast     setup  +6.869      +6.871         -0.002           -0.0
+scan_in 7       fast     hold   +0.139      +0.125         +0.014           +0.1
+scan_out 0-6    fast     setup  +3.703      +3.724         -0.021           -0.3
+scan_out 0-6    fast     hold   +0.246      +0.305         -0.059           -0.9
+scan_out 7      fast     setup  +6.195      +6.166         +0.028           +0.3
+scan_out 7      fast     hold   +0.802      +0.789         +0.012           +0.1
+==============  =======  =====  ==========  =============  ===============  ===========
 
 Final revision:
 
-==============  ======  =====  ==========  =============  ===============  ===========
-Port group      Corner  Check  Model (ns)  Sign-off (ns)  Difference (ns)  % of period
-==============  ======  =====  ==========  =============  ===============  ===========
-s_axis inputs   slow    setup  +1.322      +1.358         -0.036           -0.5
-s_axis inputs   slow    hold   +0.257      +0.298         -0.041           -0.6
-s_axis_tready   slow    setup  +2.189      +2.257         -0.067           -1.0
-s_axis_tready   slow    hold   +1.109      +1.192         -0.084           -1.3
-m_axis outputs  slow    setup  +3.079      +3.003         +0.076           +0.8
-m_axis outputs  slow    hold   +0.489      +0.518         -0.029           -0.3
-m_axis_tready   slow    setup  +1.408      +1.546         -0.138           -1.4
-m_axis_tready   slow    hold   +0.767      +0.805         -0.038           -0.4
-scan_in 0-6     slow    setup  +2.682      +2.654         +0.028           +0.4
-scan_in 0-6     slow    hold   +0.564      +0.616         -0.052           -0.8
-scan_in 7       slow    setup  +6.093      +6.134         -0.041           -0.4
-scan_in 7       slow    hold   +0.641      +0.617         +0.024           +0.2
-scan_out 0-6    slow    setup  +1.900      +1.889         +0.011           +0.2
-scan_out 0-6    slow    hold   +1.258      +1.334         -0.076           -1.1
-scan_out 7      slow    setup  +4.845      +4.752         +0.094           +0.9
-scan_out 7      slow    hold   +1.966      +1.946         +0.020           +0.2
-s_axis inputs   fast    setup  +2.811      +2.832         -0.021           -0.3
-s_axis inputs   fast    hold   +0.085      +0.109         -0.024           -0.4
-s_axis_tready   fast    setup  +3.208      +3.251         -0.043           -0.7
-s_axis_tready   fast    hold   +0.329      +0.373         -0.044           -0.7
-m_axis outputs  fast    setup  +4.429      +4.412         +0.018           +0.2
-m_axis outputs  fast    hold   +0.164      +0.179         -0.016           -0.2
-m_axis_tready   fast    setup  +3.675      +3.751         -0.076           -0.8
-m_axis_tready   fast    hold   +0.253      +0.273         -0.020           -0.2
-scan_in 0-6     fast    setup  +4.047      +4.045         +0.002           +0.0
-scan_in 0-6     fast    hold   +0.145      +0.172         -0.027           -0.4
-scan_in 7       fast    setup  +6.804      +6.819         -0.015           -0.1
-scan_in 7       fast    hold   +0.180      +0.179         +0.002           +0.0
-scan_out 0-6    fast    setup  +3.732      +3.767         -0.035           -0.5
-scan_out 0-6    fast    hold   +0.414      +0.456         -0.042           -0.6
-scan_out 7      fast    setup  +6.329      +6.303         +0.026           +0.3
-scan_out 7      fast    hold   +0.690      +0.689         +0.001           +0.0
-==============  ======  =====  ==========  =============  ===============  ===========
+==============  =======  =====  ==========  =============  ===============  ===========
+Port group      Corner   Check  Model (ns)  Sign-off (ns)  Difference (ns)  % of period
+==============  =======  =====  ==========  =============  ===============  ===========
+s_axis inputs   slow     setup  +1.520      +1.629         -0.109           -1.6
+s_axis inputs   slow     hold   +0.531      +0.393         +0.139           +2.1
+s_axis_tready   slow     setup  +2.139      +2.224         -0.085           -1.3
+s_axis_tready   slow     hold   +1.100      +1.192         -0.092           -1.4
+m_axis outputs  slow     setup  +3.123      +3.077         +0.046           +0.5
+m_axis outputs  slow     hold   +0.477      +0.511         -0.035           -0.3
+m_axis_tready   slow     setup  +1.173      +1.175         -0.002           -0.0
+m_axis_tready   slow     hold   +0.509      +0.502         +0.007           +0.1
+scan_in 0-6     slow     setup  +2.857      +2.972         -0.115           -1.7
+scan_in 0-6     slow     hold   +0.691      +0.566         +0.125           +1.9
+scan_in 7       slow     setup  +6.345      +6.344         +0.001           +0.0
+scan_in 7       slow     hold   +0.422      +0.402         +0.020           +0.2
+scan_out 0-6    slow     setup  +2.101      +2.136         -0.035           -0.5
+scan_out 0-6    slow     hold   +0.813      +0.928         -0.115           -1.7
+scan_out 7      slow     setup  +4.538      +4.447         +0.092           +0.9
+scan_out 7      slow     hold   +2.212      +2.189         +0.023           +0.2
+s_axis inputs   typical  setup  +2.362      +2.442         -0.080           -1.2
+s_axis inputs   typical  hold   +0.318      +0.212         +0.106           +1.6
+s_axis_tready   typical  setup  +2.801      +2.863         -0.062           -0.9
+s_axis_tready   typical  hold   +0.595      +0.662         -0.066           -1.0
+m_axis outputs  typical  setup  +3.934      +3.909         +0.025           +0.3
+m_axis outputs  typical  hold   +0.276      +0.302         -0.026           -0.3
+m_axis_tready   typical  setup  +2.772      +2.771         +0.001           +0.0
+m_axis_tready   typical  hold   +0.295      +0.289         +0.006           +0.1
+scan_in 0-6     typical  setup  +3.577      +3.662         -0.085           -1.3
+scan_in 0-6     typical  hold   +0.432      +0.335         +0.097           +1.5
+scan_in 7       typical  setup  +6.678      +6.676         +0.002           +0.0
+scan_in 7       typical  hold   +0.241      +0.227         +0.014           +0.1
+scan_out 0-6    typical  setup  +3.213      +3.245         -0.031           -0.5
+scan_out 0-6    typical  hold   +0.451      +0.531         -0.080           -1.2
+scan_out 7      typical  setup  +5.599      +5.547         +0.052           +0.5
+scan_out 7      typical  hold   +1.289      +1.281         +0.008           +0.1
+s_axis inputs   fast     setup  +2.848      +2.906         -0.058           -0.9
+s_axis inputs   fast     hold   +0.199      +0.119         +0.080           +1.2
+s_axis_tready   fast     setup  +3.174      +3.223         -0.049           -0.7
+s_axis_tready   fast     hold   +0.336      +0.386         -0.051           -0.8
+m_axis outputs  fast     setup  +4.394      +4.379         +0.015           +0.1
+m_axis outputs  fast     hold   +0.159      +0.180         -0.021           -0.2
+m_axis_tready   fast     setup  +3.650      +3.649         +0.001           +0.0
+m_axis_tready   fast     hold   +0.173      +0.165         +0.008           +0.1
+scan_in 0-6     fast     setup  +3.981      +4.043         -0.062           -0.9
+scan_in 0-6     fast     hold   +0.273      +0.197         +0.076           +1.1
+scan_in 7       fast     setup  +6.857      +6.855         +0.002           +0.0
+scan_in 7       fast     hold   +0.131      +0.119         +0.012           +0.1
+scan_out 0-6    fast     setup  +3.836      +3.867         -0.031           -0.5
+scan_out 0-6    fast     hold   +0.254      +0.314         -0.060           -0.9
+scan_out 7      fast     setup  +6.195      +6.167         +0.028           +0.3
+scan_out 7      fast     hold   +0.807      +0.808         -0.000           -0.0
+==============  =======  =====  ==========  =============  ===============  ===========
 
 ``make model_check_bad`` lengthens the setup arc of ``s_axis_tvalid`` in a copy of the slow model by
 0.5 ns, and the check then fails on that group alone:
 
 ::
 
-   FAIL s_axis inputs slow setup: model +1.023 ns, sign-off +1.581 ns, difference -0.558 ns (-8.4% of 6.666 ns)
+   FAIL s_axis inputs slow setup: model +0.926 ns, sign-off +1.442 ns, difference -0.517 ns (-7.8% of 6.666 ns)
    selftest: 1 passed, 0 failed
+
+(base revision, layout of 5043ae0)
 
 What was not compared:
 
@@ -145,6 +198,5 @@ What was not compared:
   -4.016 ns at the slow corner, because the arc against ``host_clk`` pairs edges of the two asynchronous
   clocks.
 * The shift-mode models, ``scan_en`` and ``test_mode``, which each mode holds constant.
-* An input path that sign-off does not list because another path into the same register is worse. The
-  model's figure includes such a path, so it would make the model read worse than sign-off. No input
-  group reads worse by more than 0.14 ns, within the limit.
+* Input ports against sign-off's own report. Their reference is the block timed from its ports on
+  sign-off's parasitics, as described above.

@@ -86,6 +86,56 @@ def signoff_slacks(path):
     return worst, arrivals, periods
 
 
+# SRAM views of each corner, for timing the block itself
+SRAM_CORNERS = {
+    "slow": "slow_1p08V_125C",
+    "typical": "typ_1p20V_25C",
+    "fast": "fast_1p32V_m55C",
+}
+SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+
+
+def flat_slacks(options, corner):
+    """Worst slack of each port group and check, timing the routed netlist with sign-off's parasitics."""
+    parasitics = os.path.join(options.signoff, "parasitics", f"{CORNERS[corner]}.spef")
+    netlist = os.path.join(options.views, "puu.v")
+    constraints = os.path.join(options.views, "puu_func.sdc")
+    libraries = [os.path.join(options.kit, f"sg13g2_stdcell_{CORNERS[corner]}.lib")]
+    libraries += [os.path.join(options.macros, f"{sram}_{SRAM_CORNERS[corner]}.lib") for sram in SRAMS]
+    for path in [parasitics, netlist, constraints] + libraries:
+        if not os.path.exists(path):
+            raise Missing(f"no {path}")
+    work = os.path.join(options.work, corner)
+    os.makedirs(work, exist_ok=True)
+    result = os.path.join(work, "flat_ports.tsv")
+    if os.path.exists(result):
+        os.remove(result)
+    environment = dict(os.environ)
+    environment.update({
+        "LIBRARIES": " ".join(libraries),
+        "NETLIST": netlist,
+        "PARASITICS": parasitics,
+        "MODE_SDC": constraints,
+        "RESULT": result,
+    })
+    log = os.path.join(work, "flat.log")
+    with open(log, "w") as stream:
+        status = subprocess.run(["sta", "-no_splash", "-exit", options.flat_script], stdout=stream,
+                                stderr=subprocess.STDOUT, env=environment).returncode
+    if status != 0 or not os.path.exists(result):
+        raise Missing(f"the block's own timing run failed, see {log}")
+    worst = {}
+    with open(result) as stream:
+        for line in stream:
+            port, direction, check, slack = line.rstrip("\n").split("\t")
+            group = group_of(port)
+            if group is None or direction != "input":
+                continue
+            key = (group, check)
+            worst[key] = min(worst.get(key, float("inf")), float(slack))
+    return worst
+
+
 def model_slacks(options, corner, arrivals):
     model = os.path.join(options.views, f"puu_func_{corner}.lib")
     if not os.path.exists(model):
@@ -131,7 +181,11 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0, help="largest difference, in %% of the period")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"))
+    parser.add_argument("--macros", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms/ihp-sg13g2/lib"))
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_model.tcl"))
+    parser.add_argument("--flat-script",
+                        default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_ports.tcl"))
     parser.add_argument("--table", help="file for the comparison as a reStructuredText table")
     options = parser.parse_args()
 
@@ -141,6 +195,11 @@ def main():
         try:
             facts = os.path.join(options.signoff, "timing", "func", CORNERS[corner], "sta.tsv")
             reference, arrivals, periods = signoff_slacks(facts)
+            # Sign-off lists one path an endpoint, so an input shows there only where its path is the worst
+            # into its register. Inputs are therefore compared with the block timed from its ports, on
+            # sign-off's own parasitics.
+            for key, slack in flat_slacks(options, corner).items():
+                reference[key] = slack
             model = model_slacks(options, corner, arrivals)
         except Missing as error:
             print(f"FAIL {corner}: {error}")
