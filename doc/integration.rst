@@ -24,9 +24,10 @@ the west edge, and 4.5 ns outside it on the host stream. Every stream output lea
 every stream input except ``m_axis_tready`` lands in one. ``m_axis_tready`` reaches the output registers'
 load enable through one gate. The only crossings inside the block are its output FIFO and its reset
 synchronizers, and the top should treat the two clocks as asynchronous.
-Clock insertion delay is carried in the timing model. For the routed base revision sign-off gives a clock
-arrival of 2.50 ns for ``core_clk`` and 0.96 ns for ``host_clk`` at the slow corner, and 0.27 ns of
-clock skew (third whole run, ``runs/second_signoff.rst``).
+Clock insertion delay is carried in the timing model. At the slow corner sign-off gives a mean clock
+arrival of 2.58 ns for ``core_clk`` and 0.76 ns for ``host_clk`` in the base revision, and 2.54 ns and
+1.00 ns in the final one, with 0.42 and 0.64 ns of clock skew (run record "Whole sign-off runs after the
+final revision's closure").
 
 Resets
 ------

@@ -196,3 +196,58 @@ keep-out, as the floorplan check measures it.
      - 0 (router); deck not finished, 8 of 9 rule files without a marker
      - 112,957 synthesized, 134,442 routed without fill
      - 65.3% placed, 69.1% routed
+   * - `final_utilization <final_utilization.rst>`_
+     - 7a56221
+     - final
+     - detailed placement, key-line bypass
+     - -1.987 (ideal clocks)
+     - -2,149.9
+     - not judged
+     - 
+     - 
+     - 127,918 placed
+     - 63.9% placed
+   * - `final_utilization <final_utilization.rst>`_
+     - e96d05f
+     - both
+     - GDS, engine regions split, reset release paths false
+     - base -0.296, final -0.547 (flow extraction)
+     - base -7.3, final -4.7
+     - base +0.126, final +0.123
+     - 0
+     - 0 (router)
+     - final 128,917 placed
+     - base 56.6%, final 64.4% placed
+   * - `third_signoff <third_signoff.rst>`_
+     - b105f9b
+     - final
+     - GDS, then sign-off's slack check
+     - -0.335 extracted; -0.069 sign-off
+     - -4.3 extracted
+     - +0.123 extracted; +0.055 sign-off
+     - 0
+     - 0 (router)
+     - 127,747 placed
+     - 63.8% placed
+   * - `third_signoff <third_signoff.rst>`_
+     - 187c710 (layout of 5043ae0)
+     - final
+     - whole sign-off run, SIGNOFF PASS, 30 checks
+     - +0.069 (sign-off, slow corner)
+     - 0
+     - +0.128 (fast corner)
+     - 0
+     - 0 (router), 0 in 862 deck rules
+     - 112,976 synthesized, 127,731 placed, 135,178 routed without fill
+     - 63.9% placed
+   * - `third_signoff <third_signoff.rst>`_
+     - 187c710 (layout of 5043ae0)
+     - base
+     - whole sign-off run, SIGNOFF PASS, 29 checks
+     - +0.157 (sign-off, slow corner)
+     - 0
+     - +0.123 (fast corner)
+     - 0
+     - 0 (router), 0 in 862 deck rules
+     - 101,839 synthesized, 115,433 placed, 121,510 routed without fill
+     - 56.6% placed

@@ -2,19 +2,19 @@ name,figure,value
 puu_base,bench_cycles_per_tile,1282
 puu_base,bench_steady_end_ns,144044
 puu_base,bench_steady_start_ns,75704
-puu_base,cell_area_um2,1.87152e+06
+puu_base,cell_area_um2,1.85802e+06
 puu_base,core_area_um2,4.28854e+06
 puu_base,die_area_um2,4.3296e+06
-puu_base,excepted_endpoints,320
-puu_base,exceptions,13
-puu_base,hold_slack_ns,0.114246
+puu_base,excepted_endpoints,14012
+puu_base,exceptions,14
+puu_base,hold_slack_ns,0.122546
 puu_base,max_delays_ns,6.666
 puu_base,period_ns,6.666
-puu_base,power_mw,116.31
-puu_base,setup_slack_ns,0.28033
-puu_base,synth_cells,101207
-puu_base,timed_endpoints,72202
-puu_base,wire_length_um,6.80137e+06
+puu_base,power_mw,116.601
+puu_base,setup_slack_ns,0.157479
+puu_base,synth_cells,101839
+puu_base,timed_endpoints,72206
+puu_base,wire_length_um,6.63064e+06
 puu_final,bench_cycles_per_tile,1282
 puu_final,bench_steady_end_ns,144044
 puu_final,bench_steady_start_ns,75704
