@@ -8,7 +8,9 @@ SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
 # any verdict was short of SIGNOFF PASS. The two layouts build side by side, eight threads each. The
 # sign-off runs follow one at a time with most of the machine, since each takes much of its memory, and
-# the project's own checks come last. Each step's time goes to the log.
+# the project's own checks come last. Each step's time goes to the log. A release run compares its
+# figures with runs/signoff.csv and refuses to write them, so the record comes from an earlier whole run
+# with --record.
 signoff:
 	@mkdir -p $(BUILD)/signoff; : > $(SIGNOFF_LOG); \
 	stamp() { echo "$$(date -u +%H:%M:%S) $$*" | tee -a $(SIGNOFF_LOG); }; \
@@ -32,8 +34,8 @@ signoff:
 		case "$$failed " in \
 			*" build_$$revision "*) stamp "puu_$$revision: not built, sign-off not run"; failed="$$failed signoff_$$revision"; continue;; \
 		esac; \
-		stamp "signoff run signoff/puu_$$revision.toml --release --record -j $(SIGNOFF_CORES)"; \
-		signoff run signoff/puu_$$revision.toml --release --record -j $(SIGNOFF_CORES) > $$log 2>&1; \
+		stamp "signoff run signoff/puu_$$revision.toml --release -j $(SIGNOFF_CORES)"; \
+		signoff run signoff/puu_$$revision.toml --release -j $(SIGNOFF_CORES) > $$log 2>&1; \
 		stamp "$$(tail -1 $$log)"; \
 		tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff_$$revision"; \
 	done; \

@@ -88,7 +88,7 @@ RESET_PROOF = yosys -q -p "read_slang $(1) tests/proofs/reset_release.sv --top r
 .PHONY: proofs proofs_bad
 proofs:
 	@mkdir -p $(PROOF_DIR)
-	@$(call PDV_PROOF,17) -l $(PROOF_DIR)/pdv_bit17.log > /dev/null \
+	@$(call PDV_PROOF,17) -l $(PROOF_DIR)/pdv_bit17.log > /dev/null 2>&1 \
 		&& grep -q 'no model found: SUCCESS' $(PROOF_DIR)/pdv_bit17.log \
 		&& echo "PASS pdv product: high half's bit 17 only with a saturating partial product" \
 		|| { echo "FAIL pdv product: see $(PROOF_DIR)/pdv_bit17.log"; exit 1; }
@@ -109,7 +109,7 @@ proofs_bad:
 	else \
 		echo "selftest: 0 passed, 1 failed (no result in $(PROOF_DIR)/reset_release_bad.log)"; exit 1; \
 	fi
-	@if $(call PDV_PROOF,16) -l $(PROOF_DIR)/pdv_bit16.log > /dev/null; then \
+	@if $(call PDV_PROOF,16) -l $(PROOF_DIR)/pdv_bit16.log > /dev/null 2>&1; then \
 		echo "selftest: 0 passed, 1 failed (bit 16 proved constant)"; exit 1; \
 	elif grep -q 'model found: FAIL' $(PROOF_DIR)/pdv_bit16.log; then \
 		echo "selftest: 1 passed, 0 failed (bit 16 has a counterexample)"; \
