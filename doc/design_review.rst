@@ -51,7 +51,7 @@ then fixed. Run names are those of the testbench.
        unless the output halves its rate (1,536 core cycles a tile against 1,450).
      - serious
      - ``m_axis_tready`` drives the output registers' load enable directly, within its 5.2 ns.
-     - backpressure, workload, placed timing
+     - backpressure, workload, and the sign-off slack check on both revisions
    * - If synthesis overshoots, the sizing rule could pick four lanes. Five steps then take two cycles
        a pixel, 2,048 cycles a tile against 1,450.
      - serious
@@ -73,7 +73,7 @@ then fixed. Run names are those of the testbench.
        SRAMs' ``A_WEN`` and ``A_MEN`` need 0.3 to 0.97 ns of setup, made worse by the early SRAM clock.
      - moderate
      - 5.3 ns per stage, and 4.5 ns into ``A_WEN`` and ``A_MEN`` at their worst setup.
-     - placed timing
+     - the sign-off slack check on both revisions (setup at the slow corner)
    * - At the plan's estimates the final front end starts near 74% and the engine bands near 69%,
        before 15 to 20% of clock tree and repair. A macro row of 2,285 um leaves only 175 um of east
        column.
@@ -82,7 +82,7 @@ then fixed. Run names are those of the testbench.
        go to the east column, and halos sit on pin sides only.
      - floorplan check, and the final revision's placement density map and region densities in the
        frozen outline (run record "Timing closure of the base revision and the outline freeze": front
-       end 68%, bands 61 and 63%, no global-route overflow)
+       end 68%, bands 60 and 62%, no global-route overflow)
    * - The locked cell ceiling is twice each revision's estimate, so the size check would pass a
        netlist far larger than one level of sign-off fits.
      - moderate
@@ -143,7 +143,8 @@ then fixed. Run names are those of the testbench.
      - minor
      - The release register's output is also gated by its input. In silicon the clear already holds
        the register low, so nothing changes there.
-     - reset_both from 20 random starts, and the sign-off coverage run
+     - reset_both, which starts from a random state, in ``make test`` and in sign-off's bench,
+       coverage and gatesim checks
    * - In the scan shift mode the reset pins reached the synchronizers' clear pins with no minimum
        delay, and removal failed by 0.10 ns (hold 0.005 ns) on ``host_rst_n``.
      - minor

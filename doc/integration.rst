@@ -15,15 +15,17 @@ Clocks
 Clock             Frequency  Edge    Notes
 ================  =========  ======  ==============================================================
 ``core_clk``      150 MHz    south   one tree over the whole block
-``host_clk``      100 MHz    east    asynchronous to ``core_clk``, drives the east column only
+``host_clk``      100 MHz    east    asynchronous to ``core_clk``, drives the east column and the
+                                     east end of the front end below the keep-out
 both, scan shift  25 MHz     same    ``scan_en`` = 1 and ``test_mode`` = 1
 ================  =========  ======  ==============================================================
 
 The block's timing assumes 2.7 ns outside it on the ingest stream, so the frame-store reader must abut
 the west edge, and 4.5 ns outside it on the host stream. Every stream output leaves from a register, and
-every stream input except ``m_axis_tready`` lands in one. ``m_axis_tready`` reaches the output registers'
-load enable through one gate. The only crossings inside the block are its output FIFO and its reset
-synchronizers, and the top should treat the two clocks as asynchronous.
+every stream input except ``m_axis_tready`` and ``s_axis_tvalid`` lands in one. ``m_axis_tready`` reaches
+the output registers' load enable through one gate, and ``s_axis_tvalid`` reaches the input buffer's
+count and ``s_axis_tready`` registers through a few gates. The only crossings inside the block are its
+output FIFO and its reset synchronizers, and the top should treat the two clocks as asynchronous.
 Clock insertion delay is carried in the timing model. At the slow corner sign-off gives a mean clock
 arrival of 2.58 ns for ``core_clk`` and 0.76 ns for ``host_clk`` in the base revision, and 2.54 ns and
 1.00 ns in the final one, with 0.42 and 0.64 ns of clock skew (run record "Whole sign-off runs after the
@@ -191,10 +193,10 @@ Abstract
 ~~~~~~~~
 
 ``puu.lef`` is a block of 2,460 x 1,760 um. Its 222 signal pins lie at the edges and on the layers given
-under Pins, and ``VDD`` (32 straps) and ``VSS`` (35 straps) are TopMetal1 pins. Metal1 to TopMetal1 are
-obstructed over the whole outline except the keep-out, and TopMetal2 is free. Every signal pin carries
-the antenna figures of the wiring behind it (gate and diffusion area, partial metal and cut areas, and the
-largest ratios).
+under Pins, and ``VDD`` (32 straps) and ``VSS`` (32 straps and three short pieces, 35 shapes) are
+TopMetal1 pins. Metal1 to TopMetal1 are obstructed over the whole outline except the keep-out, and
+TopMetal2 is free. Every signal pin carries the antenna figures of the wiring behind it (gate and diffusion
+area, partial metal and cut areas, and the largest ratios).
 
 That wiring is the same in both revisions. Each signal pin drives, or is driven by, one buffer alone. The
 buffer is placed from the pin's position only, in the core row level with a west or east pin and under a
@@ -226,4 +228,4 @@ reads 0.14 ns better than the block, so the top should keep its own hold margin 
 Not yet delivered
 -----------------
 
-See the README for which sign-off checks are open on each revision.
+No sign-off check is open on either revision. The README lists what remains before the release.

@@ -102,7 +102,7 @@ Ports
      - in
      - 1
      -
-     - 1 in scan modes: bypasses the reset synchronizers, 0 in functional mode
+     - 1 in scan modes: bypasses the reset synchronizers and release registers, 0 in functional mode
    * - ``scan_in``
      - in
      - 8

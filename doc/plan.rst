@@ -82,8 +82,7 @@ While such a tile's next pixel would meet a tail there, the front end is held an
 alone until the tail has left. The drain costs at most the line's 71 cycles (more only while dispatch
 also stalls), and it happens only where a modulation-ranked tile follows a PDV-ranked one. In the
 testbench's configuration run, for example, the five-step tile after the three-step PDV tile is held
-for 71 cycles, and the spacing of the tiles at the output changes by at most two cycles, because the
-engines set the rate. A PDV-ranked tile after a modulation-ranked one simply enters the line. The hold is
+for 71 cycles. A PDV-ranked tile after a modulation-ranked one simply enters the line. The hold is
 decided a cycle ahead and folded into the advance register, so the advance that reaches the whole
 front end still comes straight from one flop.
 
@@ -195,7 +194,7 @@ Item              Plan
                   earlier tap, about 0.5 ns ahead of the engine registers at the slow corner (see the
                   timing budget).
 ``host_clk``      100 MHz (10 ns), asynchronous to ``core_clk``. A small tree of its own from the east pin
-                  over the east column.
+                  over the east column and the east end of the front end below the keep-out.
 Crossings         Only the output FIFO (Gray pointers through ``sync_bit``, data read under a synchronized
                   pointer), each reset's release synchronizer, and each reset's copy in the other domain.
 Core reset alone  Clears the core domain. Its copy in the host domain holds both FIFO pointers at zero.
@@ -208,15 +207,16 @@ Reset release     The core synchronizer drives about 20 release registers (``res
                   unit: ingest, gearbox, each lane, lane sum, CORDIC, quality, dispatch, each engine and
                   the output side. Each unit's reset net then spans that unit, and every unit leaves
                   reset on the same edge, one after the synchronizer. The four synchronizers sit beside
-                  the reset pins, south of the east column.
+                  the reset pins, at the south end of the east column.
 Reset length      At least 16 cycles of the slower running clock, 160 ns in functional operation. This
                   covers the release synchronizers of both domains, the FIFO flush in the other domain and
                   the skid buffers.
-Scan              Every flop is ``sg13g2_sdfrbpq_1``. Eight chains, seven balanced chains on ``core_clk``
-                  and chain 7 on ``host_clk``, so no chain crosses a domain. No chain ends on a
-                  synchronizer's first stage. ``scan_en`` has its own buffer tree.
-Clock gates       One per lane, one per engine, one on the CORDIC and one on the FIFO write side. The
-                  gate's test enable is ``scan_en``.
+Scan              Every flop is a scan flop, ``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where repair
+                  upsized it. Eight chains, seven balanced chains on ``core_clk`` and chain 7 on
+                  ``host_clk``, so no chain crosses a domain. No chain ends on a synchronizer's first
+                  stage. ``scan_en`` has its own buffer tree.
+Clock gates       One per lane, one per engine, one on the CORDIC and one on the FIFO write side, and in
+                  the final revision one on the PDV unit. The gate's test enable is ``scan_en``.
 Modes             ``func``, and ``shift`` with both clocks at 25 MHz (40 ns), ``scan_en`` = 1 and
                   ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers and the release
                   registers, and both resets are held released while the chains shift.
@@ -258,9 +258,10 @@ host outputs               4.5 ns outside leaves 10 - 4.5 - 0.3 = 5.2 ns from ``
                            the east pins. The outputs leave from registers at the east edge.
 ``m_axis_tready``          The same 5.2 ns to the output registers' load enable and the FIFO pop. One OR
                            gate with ``~m_axis_tvalid`` and a buffer tree to 67 enables fit easily.
-crossings                  ``set_max_delay`` 6.666 ns in both modes on the Gray pointers and the reset
-                           copies, with ``set_false_path -hold``. In shift mode one core period would be
-                           40 ns, which is not the bound.
+crossings                  ``set_max_delay`` 6.666 ns in both modes on the Gray pointers and the FIFO
+                           words, and in the functional mode from the reset pins to the four
+                           synchronizers, each with ``set_false_path -hold``. In shift mode one core
+                           period would be 40 ns, which is not the bound.
 =========================  ===============================================================================
 
 Multipliers, adder trees and CORDIC stages are pipelined until placed slack at the slow corner is
@@ -272,7 +273,7 @@ Floorplan
 Utilization here means standard-cell utilization: the cell area of the placed netlist (scan flops, and the
 buffers and sizes that placement adds, included) over the core area that is left once the SRAMs and the
 keep-out are taken out. This is what the floorplan check measures on the placed DEF. The netlist as it
-enters placement, before that buffering, reads about 3.4 points lower. For the first estimate we took an
+enters placement, before that buffering, reads 3.6 to 3.7 points lower. For the first estimate we took an
 average of 19.1 um2 a cell, which put the base's 94,000 synthesized cells at 1.80 mm2 and the final's
 102,000 at 1.95 mm2. For scale, a scan flop is 63.5 um2 and a NAND2 7.3 um2.
 
@@ -351,7 +352,8 @@ keep-out, x 2,110 to 2,460     1,410    1,760    placement blockage, and routing
                                                  TopMetal1
 =============================  =======  =======  ===========================================================
 
-The band height of 260 um is where the bands and the final front end come out at the same density. The
+The band height of about 260 um (band A 260.8 um, band B 253.2 um, which the well gap shortens) is where
+the bands and the final front end come out at the same density. The
 remaining 0.24 mm2 of halos and macro gaps is routing space.
 
 =====================  ==========  ===================  =========================
@@ -375,8 +377,9 @@ north to south. North-south traffic uses the east column and the 60 um gaps betw
 20 um sit on a row's pin side. The SRAMs' wells and buried n-layer reach close to their edges, and the
 kit wants 3.2 um of p-well between buried n-layers of different nets (NBL.c) and 2.2 um to an n-well
 (NBL.d), so each macro keeps 5 um free of cells on its other three sides, and the back-to-back rows of
-engines 1 and 2 stand two cell rows (7.56 um) apart. The first whole sign-off run found 770 such errors
-where those rows abutted and where cells stood beside the macros.
+engines 1 and 2 stand two cell rows apart (9.74 um between the macros, since each macro row is rounded
+up to whole cell rows). The first whole sign-off run found 770 such errors where those rows abutted and
+where cells stood beside the macros.
 
 ======================================  =====  ======  ==================================================
 Pins                                    Edge   Layer   Span
@@ -422,28 +425,28 @@ TopMetal2 along the straps lowers the drop further.
 Size
 ----
 
-The plan's estimates and the syntheses of the RTL (slow corner, 6.666 ns, units kept as separate modules
-for the count) are below, with the final front end after the PDV key-line bypass. Cells are counted without buffers and ties, as the sign-off size check
-counts them.
+The plan's estimates and the syntheses of the released RTL by ``make synth_units`` (slow corner,
+6.666 ns, units kept as separate modules for the count) are below. Cells are counted without buffers, as
+the sign-off size check counts them, and the top level's few gates are in the last unit row.
 
 =====================================  ===============  ============  =============
 Unit                                   Cells, estimate  Base          Final
 =====================================  ===============  ============  =============
-front end (ingest to quality, lanes)   47,000           38,468        49,603
-four engines                           43,000           53,712        53,788
-dispatch, output mux, FIFO, host side  4,000            6,014         6,404
-total                                  about 94,000     98,194        109,795
+front end (ingest to quality, lanes)   47,000           38,368        49,443
+four engines                           43,000           53,556        53,692
+dispatch, output mux, FIFO, host side  4,000            6,022         6,229
+total                                  about 94,000     97,946        109,364
 =====================================  ===============  ============  =============
 
-The flat synthesis of the base, which goes to layout, has 97,434 such cells (101,851 with buffers and
-ties), and that of the final revision 108,729 (112,988). The engines are larger than planned because the
-1,024 visited flags, with their write enables and two lookup ports, take about 7,000 cells in each
-engine. The PDV unit is about 11,100 cells and 178,000 um2, against 8,000 cells estimated. Its window
-needs the vertical difference of the row below the window, so the line holds two rows and two pixels of
-look-ahead (96 taps), full 16-bit phases up to the output tap and bits 15:4 with two borrow bits beyond
-it, with the mask beside each phase up to the output. Valid, last and bank follow from the
-ages of the newest tile's first and last pixels rather than riding in the line. It adds 71 cycles of
-latency.
+The flat synthesis of the base, which goes to layout, has 97,422 such cells (101,839 with buffers and
+ties), and that of the final revision 108,717 (112,976). Both netlists also hold the twelve SRAMs, which
+the size check leaves out. The engines are larger than planned because the 1,024 visited flags, with their
+write enables and two lookup ports, take about 7,000 cells in each engine. The PDV unit is about 11,100
+cells and 178,000 um2, against 8,000 cells estimated. Its window needs the vertical difference of the row
+below the window, so the line holds two rows and two pixels of look-ahead (96 taps), full 16-bit phases up
+to the output tap and bits 15:4 with two borrow bits beyond it, with the mask beside each phase up to the
+output. Valid, last and bank follow from the ages of the newest tile's first and last pixels rather than
+riding in the line. It adds 71 cycles of latency.
 
 LANES was set from a sweep of the base (same RTL, units kept apart):
 
@@ -457,5 +460,6 @@ LANES  Cells           Cells with buffers
 =====  ==============  ======================
 
 Eight lanes come nearest 97,000 (1.5% over, against 2.0% under at seven), so LANES stays at 8. The
-specification's 97,000 for the base stands. Its 105,000 for the final revision is about 4% short of the
-measured 109,600, and the final revision lands about 15% above the base in placed cell area, not 8%.
+specification's 97,000 for the base stands. Its 105,000 for the final revision is about 3% short of the
+108,717 of the flat synthesis, and the final revision lands about 13% above the base in placed cell area
+(2.009 against 1.779 mm2), not 8%.
