@@ -225,7 +225,10 @@ corners and the final one within 2.1%, and the run record "Timing models against
 figures. The largest difference is the final revision's ingest hold at the slow corner, where the model
 reads 0.14 ns better than the block, so the top should keep its own hold margin on that stream.
 
-Not yet delivered
------------------
+Limits of the release
+---------------------
 
-No sign-off check is open on either revision. The README lists what remains before the release.
+Release 1.0 delivers both revisions signed off, from one commit. The block has not been timed inside a
+chip top, so the top's flat timing, with the block's netlist and parasitics, is still to be run there.
+The release's own DRC run leaves out the kit's extra rules and the density rules, as the README says, and
+the GDS has no metal fill beyond the filler cells.

@@ -251,3 +251,14 @@ keep-out, as the floorplan check measures it.
      - 0 (router), 0 in 862 deck rules
      - 101,839 synthesized, 115,433 placed, 121,510 routed without fill
      - 56.6% placed
+   * - `release <release.rst>`_
+     - 2712ca4 (clean ``make signoff`` from a fresh clone)
+     - both
+     - whole sign-off runs with ``--release``: base SIGNOFF PASS, 30 checks; final SIGNOFF PASS, 31 checks
+     - base +0.157, final +0.069 (sign-off, slow corner)
+     - 0
+     - base +0.123, final +0.128 (fast corner)
+     - 0
+     - 0 (router), 0 in the kit's main deck
+     - base 101,839 synthesized, 121,510 routed; final 112,976 and 135,178
+     - base 56.6%, final 63.9% placed
