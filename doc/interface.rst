@@ -298,10 +298,24 @@ with TLAST on beat 511. A pixel word is 32 bits:
    * - 24
      - mask flag: the pixel was masked, or the flood never reached it
    * - 31:25
-     - 0
+     - quality: the upper seven bits of the pixel's key (K >> 1), 0 when bit 24 is set. Release 1.0
+       sends 0 here for every pixel (see below)
 
-A flagged pixel carries its wrapped phase and wrap count 0. A pixel that the flood never reaches (an
-unmasked pixel cut off from the start pixel by masked ones) is flagged in the same way.
+A flagged pixel (bit 24 set) carries its wrapped phase, wrap count 0 and quality 0. A pixel that the flood
+never reaches (an unmasked pixel cut off from the start pixel by masked ones) is flagged in the same way. A
+tile's error flag (TUSER) does not flag its pixels: a reached pixel of a tile with TUSER high carries its
+quality like any other.
+
+The quality field lets the host weigh the pixels along a seam between two tiles when it stitches them,
+which it cannot do from the wrapped phase alone. It holds the upper seven bits of the key that ranked the
+pixel in its tile: Km, or Kp in the final revision when the configuration's quality select Q is 1. For example, an unmasked pixel
+of key 0xB7 that the flood reached leaves with 0x5B in bits 31:25, so its word is 0xB6xx_xxxx with the mask
+flag clear.
+
+Deliveries differ here alone. Release 1.0 of both revisions sends 0 in bits 31:25 of every pixel word.
+The deliveries with ECO 1 (``base_eco1`` and ``final_eco1``, release 1.1) send the quality field as above.
+Every other bit, the beat order, TLAST, TUSER and the closing beat (both words 0x0100_0000) are the same
+in all of them.
 
 Throughput
 ----------
