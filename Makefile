@@ -24,6 +24,7 @@ include flow/signoff.mk
 include tests/tests.mk
 include tools/checks.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/$(REVISION)
