@@ -14,11 +14,12 @@ route: $(STAGE_DIR)/5_3_route.def
 gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their sums and is
-# replaced only when they differ.
+# replaced only when they differ. The sums go to a file of the shell's own, since two levels' runs can
+# stamp a shared input at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha1sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $(1) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 stage_input_2_1_floorplan = $(STAGE_DIR)/1_synth.v
@@ -40,17 +41,25 @@ stage_input_5_3_route = $(STAGE_DIR)/5_2_fill.odb
 stage_input_5_4_eco = $(STAGE_DIR)/5_3_route.odb
 stage_input_6_final = $(STAGE_DIR)/5_4_eco.odb
 
+# An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
+# its own, whose last writes the released flow's final files (6_final.*).
+ECO_OF = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
+
 .SECONDEXPANSION:
+ifeq ($(ECO_OF),)
 LAYOUT_STAGES = 2_1_floorplan 2_2_scan_swap 2_3_macros 2_4_pins 2_5_keepout 2_6_taps 2_7_pdn \
 	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place \
 	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 5_4_eco 6_final
+else
+LAYOUT_STAGES = eco_1_patch eco_2_route eco_3_final
+endif
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$*) FORCE
 	$(call content_stamp,flow/$*.tcl $(FLOW_SHARED) $(SDC_FILES) $(stage_input_$*))
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.odb): $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.stamp
 	@date +%s > $(STAGE_DIR)/$*.start
-	BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC_FUNC) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
+	BUILD_DIR=$(STAGE_DIR) RELEASED_DIR=$(BUILD)/$(ECO_OF) SDC_FILE=$(SDC_FUNC) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
 	@echo "runtime_s $$(( $$(date +%s) - $$(cat $(STAGE_DIR)/$*.start) ))" >> $(STAGE_DIR)/$*.rpt
 	@rm -f $(STAGE_DIR)/$*.start
