@@ -30,7 +30,7 @@ checks_bad: xcheck_bad floorplan_check_bad scan_check_bad
 # $(1): folder, $(2): RTL folder
 define xcheck_script
 mkdir -p $(1); \
-for file in $(RTL_FILES); do echo $(2)/$${file#rtl/}; done > $(1)/files.f; \
+for file in $(RTL_FILES); do echo $(2)/$${file##*rtl/}; done > $(1)/files.f; \
 for file in $(CHECK_MODELS) tests/xcheck/puu_xcheck.sv; do echo $$file; done >> $(1)/files.f; \
 status=0; $(SIMULATOR) -DFUNCTIONAL -f $(1)/files.f --top puu_xcheck --seed $(XCHECK_SEED) \
 	> $(1)/run.log 2>&1 || status=$$?; \
@@ -40,8 +40,11 @@ if [ -z "$$tally" ]; then tail -20 $(1)/run.log; echo "0 passed, 1 failed"; exit
 echo "$$tally"; exit $$status
 endef
 
-xcheck:
-	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),rtl)
+# An ECO level runs its patched copy of the RTL
+XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,rtl)
+
+xcheck: $(if $(ECO_OF),$(ECO1_SRC)/applied)
+	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
 
 # Planted fault: m_axis_tvalid loses its reset
 XCHECK_BAD = $(CHECKS_DIR)/xcheck_bad/$(REVISION)
@@ -60,8 +63,18 @@ xcheck_bad:
 # Floorplan and scan targets on the placed design
 # Once routed, the keep-out, pins, macros and layers are read again from the routed design
 ROUTED_ITEMS = keep-out cells,keep-out wires,pin sides,macros placed,macro rows,routing layers
+# An ECO level has no placement of its own: the released placement stands, with the ECO's cells added. Its
+# routed layout is checked for every item but utilization, which the specification sets for the netlist
+# that enters placement, and that is the released revision's.
+ECO_FLOORPLAN_ITEMS = $(ROUTED_ITEMS),keep-out blockage,pin sides,scan chain domains,scan chain stitching
 floorplan_check:
 	@status=0; \
+	if [ -n "$(ECO_OF)" ]; then \
+		echo "utilization: not checked on an ECO level, whose placement is the released $(ECO_OF) revision's"; \
+		python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) \
+			--def $(BUILD)/$(REVISION)/6_final.def --only "$(ECO_FLOORPLAN_ITEMS)"; \
+		exit $$?; \
+	fi; \
 	python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) || status=1; \
 	if [ -f $(BUILD)/$(REVISION)/6_final.def ]; then \
 		python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) \
