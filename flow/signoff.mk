@@ -1,35 +1,40 @@
-# Whole sign-off of both revisions, as a release
+# Whole sign-off of both revisions and their ECO 1 levels, as a release
 
 REVISIONS = base final
+LEVELS = $(foreach revision,$(REVISIONS),$(revision) $(revision)_eco1)
 SIGNOFF_CORES = 14
 SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 
-# Every step runs even when an earlier one failed, so that one run lists all the open work. A revision that
+# Every step runs even when an earlier one failed, so that one run lists all the open work. A level that
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
-# any verdict was short of SIGNOFF PASS. The two layouts build side by side, eight threads each. The
-# sign-off runs follow one at a time with most of the machine, since each takes much of its memory, and
-# the project's own checks come last. Each step's time goes to the log. A release run compares its
-# figures with runs/signoff.csv and refuses to write them, so the record comes from an earlier whole run
-# with --record.
+# any verdict was short of SIGNOFF PASS. The two revisions build side by side, eight threads each, each
+# followed by its ECO level on the layout just built. The sign-off runs follow one at a time with most of
+# the machine, since each takes much of its memory, and the project's own checks come last. Each step's
+# time goes to the log. A release run compares its figures with runs/signoff.csv and refuses to write
+# them, so the record comes from an earlier whole run with --record.
 signoff:
 	@mkdir -p $(BUILD)/signoff; : > $(SIGNOFF_LOG); \
 	stamp() { echo "$$(date -u +%H:%M:%S) $$*" | tee -a $(SIGNOFF_LOG); }; \
 	failed=""; \
 	stamp "layouts of $(REVISIONS), side by side"; \
+	rm -rf $(BUILD)/eco1; \
 	for revision in $(REVISIONS); do \
 		( $(MAKE) --no-print-directory clean REVISION=$$revision; \
+		  $(MAKE) --no-print-directory clean REVISION=$${revision}_eco1; \
 		  $(MAKE) --no-print-directory gds views REVISION=$$revision > $(BUILD)/signoff/build_$$revision.log 2>&1 \
-			|| touch $(BUILD)/signoff/build_$$revision.failed ) & \
+			|| touch $(BUILD)/signoff/build_$$revision.failed; \
+		  $(MAKE) --no-print-directory eco views REVISION=$${revision}_eco1 \
+			> $(BUILD)/signoff/build_$${revision}_eco1.log 2>&1 || touch $(BUILD)/signoff/build_$${revision}_eco1.failed ) & \
 	done; \
 	wait; \
-	for revision in $(REVISIONS); do \
+	for revision in $(LEVELS); do \
 		if [ -e $(BUILD)/signoff/build_$$revision.failed ]; then \
 			rm -f $(BUILD)/signoff/build_$$revision.failed; failed="$$failed build_$$revision"; \
 			tail -20 $(BUILD)/signoff/build_$$revision.log; \
 		fi; \
 	done; \
-	stamp "layouts done:$${failed:- both built}"; \
-	for revision in $(REVISIONS); do \
+	stamp "layouts done:$${failed:- all built}"; \
+	for revision in $(LEVELS); do \
 		log=$(BUILD)/signoff/puu_$$revision.log; \
 		case "$$failed " in \
 			*" build_$$revision "*) stamp "puu_$$revision: not built, sign-off not run"; failed="$$failed signoff_$$revision"; continue;; \
@@ -39,7 +44,7 @@ signoff:
 		stamp "$$(tail -1 $$log)"; \
 		tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff_$$revision"; \
 	done; \
-	for revision in $(REVISIONS); do \
+	for revision in $(LEVELS); do \
 		for check in checks equiv views_check model_check; do \
 			stamp "make $$check REVISION=$$revision"; \
 			$(MAKE) --no-print-directory $$check REVISION=$$revision >> $(SIGNOFF_LOG) 2>&1 \
@@ -50,5 +55,7 @@ signoff:
 	$(MAKE) --no-print-directory lef_compare >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed lef_compare"; \
 	stamp "make proofs"; \
 	$(MAKE) --no-print-directory proofs >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed proofs"; \
+	stamp "make eco1_cases_check"; \
+	$(MAKE) --no-print-directory eco1_cases_check >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed eco1_cases_check"; \
 	if [ -n "$$failed" ]; then stamp "make signoff: failed:$$failed"; exit 1; fi; \
 	stamp "make signoff: every step passed"

@@ -86,5 +86,13 @@ model_check_bad:
 	fi
 
 # The two revisions' abstracts, which must be equal but for the macro's name
+# Every level's abstract against the base revision's: one outline with identical pins, ECOs included
+LEF_LEVELS = final base_eco1 final_eco1
+
 lef_compare:
-	@python3 tests/views/compare_lef.py $(BUILD)/base/views/puu.lef $(BUILD)/final/views/puu.lef
+	@status=0; \
+	for level in $(LEF_LEVELS); do \
+		echo "$(BUILD)/base/views/puu.lef against $(BUILD)/$$level/views/puu.lef"; \
+		python3 tests/views/compare_lef.py $(BUILD)/base/views/puu.lef $(BUILD)/$$level/views/puu.lef || status=1; \
+	done; \
+	exit $$status
