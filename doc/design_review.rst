@@ -167,3 +167,93 @@ then fixed. Run names are those of the testbench.
      - The functional constraints drop the paths from the synchronizer to every register but the
        release registers, and an induction proof on the release register shows the mask holds.
      - make proofs and make proofs_bad, and sign-off slack on both revisions
+
+ECO 1
+-----
+
+The ECO plan (plan section "ECO 1: quality in the output word") was reviewed the same way, on the interface
+specification and the plan alone, and the plan was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The rule "nearest leaf of the engine's clock with a free place" accepts the SRAM clock tap, which
+       drives one to three macro pins and sits on the same pin edge. A read register there loses the
+       0.5 ns early-clock credit, and the read ends about 0.43 ns short. An upper net of the tree has room
+       too, and a register on it is clocked early, so its shift into the next register misses hold.
+     - serious
+     - A new register joins only a leaf whose buffer drives registers alone, below its engine's clock
+       gate. A new leaf copies the buffers below the first net above its neighbour's leaf that has room.
+       The first trial of the stage took upper nets as leaves, and sign-off found a new register of
+       engine 3 clocked from a level-four buffer, missing hold by 0.007 ns on its scan link.
+     - sign-off slack (setup and hold, both modes, both corners) on both ECO levels, and the run
+       record's clock and read-slack tables
+   * - Nothing checks the new field: the released testbench either fails on every reached pixel or
+       ignores bits 31:25, so a mutant that keeps the key of a masked pixel survives. The ECO also leans
+       on the load writing all eight key bits and on wrap-count writes leaving the key alone, which
+       release 1.0 could not show.
+     - serious
+     - The reference model, the case generator and the testbench are patched with the RTL, and the
+       patched testbench checks bits 31:25 of every word of every run against the patched model, with a
+       check that a flagged word carries quality 0. Keys read back after neighbours' wrap writes are
+       compared in every unwrapped tile.
+     - make test_eco1 (both revisions, every run), make test_eco1_bad (release 1.0 RTL and two planted
+       faults fail every run), sign-off bench, gatesim, coverage and mutants on both ECO levels
+   * - The copied cones stop at registers, so the lane-select gates of bits 31:28 load the read
+       registers of key bits 15:12, which feed the bucket select of the pop loop (64 nets). A gate
+       placed at the mean of its pins hangs a long wire on them, and released cells cannot be upsized.
+     - moderate
+     - Every released net that the ECO reads is tapped by one small buffer beside its driver, kept
+       through repair, so the released net gains one pin close by.
+     - sign-off slack on both ECO levels, and the slack table before and after in the run record
+   * - Taking a cone net from a released net whose values match on random patterns merges unrelated
+       wide decodes, which stay 0 on every pattern (a decode of 12 inputs does so with probability 0.61
+       on 2,048 patterns).
+     - moderate
+     - A match needs 4,096 patterns, at least one pattern in 32 of each value, and the same registers,
+       macro pins and ports behind both nets. The report lists every match, and the equivalence proof
+       of the routed netlist stands behind them.
+     - make equiv and sign-off equiv on both ECO levels; the matches are listed in the ECO stage's cone
+       report
+   * - Released wires that the router moves aside for the new ones have no guard, and the worst released
+       path had 0.069 ns.
+     - moderate
+     - None in the router, which moves neighbouring wires whatever their kind. The ECO keeps its cells
+       few and off released nets, and the result is judged at extraction and at sign-off.
+     - sign-off slack, and the rerouted-net count in the run record
+   * - The targets leave out the hand-off views of the ECO levels, a comparison of their timing models
+       with their layouts, and the fact that the ECO changes every mask layer.
+     - moderate
+     - Added to the ECO's targets and to the plan.
+     - make views, views_check and model_check on both ECO levels
+   * - The read-path budget says the read data is registered with no logic in between, while the read
+       registers have an enable gate, and it leaves out OCV on the clock branches.
+     - minor
+     - The budget names the enable gate and the clock OCV.
+     - sign-off slack on the read registers of both ECO levels
+   * - Reset and scan enable are taken from the neighbour's nets with no fanout limit.
+     - minor
+     - Repair splits those nets at the fanout limit, and sign-off checks it.
+     - sign-off electrical on both ECO levels
+   * - "The link it lengthens least" and "equal shares" can both decide a register's chain, and a chain
+       that passes one engine only would take all twelve of its registers.
+     - minor
+     - Shares come first, then the link within the chain, among links of the register's own engine
+       clock where there are any.
+     - make checks on both ECO levels (chain lengths, stitching and shift)
+   * - "0 for a flagged pixel" can be read with "flagged" as the tile's error flag, which would clear
+       the field of every pixel in a tile with TUSER high.
+     - minor
+     - The interface specification defines the field as 0 when bit 24 is set, and says that TUSER does
+       not change it.
+     - errors run of the patched testbench (tiles with TUSER carry qualities)
+   * - The timing target names both corners but not both modes, and "final netlist" reads as the final
+       revision's.
+     - minor
+     - The target names both modes and the routed netlist of each ECO level.
+     - sign-off slack in both modes

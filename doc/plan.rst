@@ -243,8 +243,9 @@ register to register       6.666 - 0.2 - 0.35 - 0.45 = 5.67 ns, and 5% OCV leave
 SRAM read                  The access time is 5.15 to 5.46 ns by load and slew. With the macro clocked 0.5
                            ns early the data reaches the engine register 4.96 ns after the register's
                            edge, and setup, uncertainty and OCV bring that to 5.78 ns. The 0.9 ns left is
-                           for the wire, so the read data is registered next to the pins with no logic in
-                           between.
+                           for the wire and the read register's own enable gate, so the read data is
+                           registered next to the pins with no other logic in between. OCV on the clock
+                           branches to the SRAM tap and to the register leaf comes out of the same 0.9 ns.
 SRAM address and data      Their setup starts 0.2 to 0.9 ns negative, which pays for the early clock. The
                            0.5 ns also shortens the hold into the SRAM, which is up to 1.05 ns on data and
                            mask.
@@ -463,3 +464,101 @@ Eight lanes come nearest 97,000 (1.5% over, against 2.0% under at seven), so LAN
 specification's 97,000 for the base stands. Its 105,000 for the final revision is about 3% short of the
 108,717 of the flat synthesis, and the final revision lands about 13% above the base in placed cell area
 (2.009 against 1.779 mm2), not 8%.
+
+ECO 1: quality in the output word
+---------------------------------
+
+Release 1.0 sends 0 in bits 31:25 of every pixel word. ECO 1 sends the upper seven bits of the pixel's
+key there, and 0 when the mask flag is set, as the interface specification gives under Output stream. It
+is made on each revision's released routed layout, so the outline, pins, grid and every released cell stay
+where they are, and the two ECO levels are ``base_eco1`` and ``final_eco1``. New cells go into free sites,
+and there are no spare cells in release 1.0, so the ECO changes every layer of the mask set, not only
+metal.
+
+The RTL change is one function in ``unwrap_engine``. The unload word of a reached pixel takes bits 15:9 of
+its quality-and-wrap lane (the key's upper seven bits) in place of zeros. In the netlist that makes two
+groups of registers change:
+
+==============================================  =======  ========================================================
+Registers                                       Count    Change
+==============================================  =======  ========================================================
+``unload_data`` bits 31:25 and 63:57, each      56       new next-state logic: key bits of the beat's lane, cleared
+engine                                                   for a flagged pixel, under the unload register's enable
+``quality_data`` bits 9 to 11 of each lane,     48       new registers. Release 1.0 never read the key's lower
+each engine                                              bits, so synthesis left their read registers out
+==============================================  =======  ========================================================
+
+The output mux, the FIFO words and the host output registers do not change. In release 1.0 synthesis kept
+the constant registers of bits 31:25 by name, so every stage after the engines already carries those bits
+from a register with the same logic, which now sees data instead of zeros. The ECO stage checks at
+synthesis that only the listed registers read other signals than before, and the equivalence proof of
+each ECO netlist against the patched RTL confirms it. Had synthesis tied those stages off, the ECO would
+have reached the FIFO's read mux and the host registers, and chain 7 with them.
+
+The ECO stage runs on the released database, in three steps:
+
+1. Patch. The patched RTL is synthesized as the released RTL was. For each changed register, its fan-in
+   cone is copied from that netlist into the layout, down to registers, macro pins and ports, which keep
+   their names. A cone net is taken from a released net instead when both give the same values on 4,096
+   random patterns and read the same registers, macro pins and ports. Nets that are nearly constant on
+   the patterns (under one pattern in 32 either way) are never taken, because wide decodes stay 0 on
+   random patterns. The unload enable and the flag logic that the layout already has are then not built
+   twice. Every released net that the ECO's cells read is tapped by one small buffer beside its driver,
+   so that the released net, which may be on a pop path, gains one pin close by. Released gates whose
+   outputs then reach nothing are removed. These are the old next-state gates of the unload registers.
+2. Place. A new read register stands next to the quality macro pin it samples, with its input gate, like
+   the released read registers. Taps stand beside their drivers, and the other new cells go to the mean
+   place of the pins they connect to. They are legalized into free sites with every released cell locked.
+3. Route. The rewired and new nets are routed incrementally. Repair rounds on extracted wires follow,
+   with released cells locked and held in size, the clock tree left as it is, and no cell moved by
+   repair. Repair may size the ECO's cells and add buffers.
+
+Each new register takes its clock from the nearest leaf of its engine's gated clock that drives registers
+only and still has a free place (a leaf drives at most eight pins), so it is as deep in the tree as the
+registers beside it. SRAM clock taps and upper nets of the tree are never used. If no such leaf lies within
+150 um, a new leaf is made by copying the buffers below the first net above its neighbour's leaf that has
+room, so it has the same depth and stays below the engine's clock gate. Reset and scan enable come from
+the neighbouring read register's nets, and repair splits them where they exceed the fanout limit.
+
+The scan chains take their shares first: the 48 new registers are spread over the seven ``core_clk``
+chains so that their lengths stay within one register of each other. Within its chain's share each
+register goes into the link that it lengthens least among links between two registers of its own engine
+clock, and only where the shares leave none, into another link of its chain. Chain 7 on ``host_clk`` does
+not change, since no new register is on ``host_clk``.
+
+Three kinds of new path need watching:
+
+* Quality macro to new read register. This is the same SRAM read as the released read registers, whose
+  worst case was the final revision's worst path (the link read, +0.069 ns). The read data passes one
+  input gate (the enable mux) before the register, and the budget of 0.9 ns after the access covers that
+  gate and its wire, with clock OCV on the branches to the SRAM tap and the register leaf. The register
+  stands next to its pin for that reason.
+* Read register to unload register. This is one core cycle along the engine band, with only the lane
+  select and the flag between, about 3 ns of the period.
+* Released paths near the ECO's cells. The engines' pop paths are the nearest to their limit. The taps keep
+  the ECO's loads off their nets, but the router still moves released wires aside for the new ones, and a
+  moved wire cannot be repaired by sizing a released cell.
+
+The ECO has its own targets besides the released limits, which are unchanged:
+
+============================================================  ===================================================
+Target                                                        Measured by
+============================================================  ===================================================
+no released cell moved or removed beyond the frozen table's    sign-off frozen check, and the figures cells added,
+exceptions                                                    removed, resized and moved and nets rerouted in the
+                                                              run record
+every new register on a scan chain, chains within one          ``make checks`` on each ECO level (scan chain
+register of each other, and a shift through all eight chains  domains and stitching, scan shift)
+of each ECO level's routed netlist
+both ECO levels' LEF abstracts equal to each other and to     ``make lef_compare``
+release 1.0's
+hand-off views of both ECO levels, and timing models within   ``make views``, ``make views_check`` and
+the same bounds of their layouts as release 1.0's             ``make model_check`` on each ECO level
+1,282 core cycles a tile on the workload run, as released     the bench's throughput figure on each ECO level
+the routed netlist of each ECO level equal to the patched     ``make equiv REVISION=base_eco1`` (and
+RTL                                                           ``final_eco1``) and the sign-off equiv check
+the quality field exact in every testbench run                the patched testbench on the patched RTL and, in
+                                                              sign-off, on the synthesized and routed netlists
+setup and hold at the released limits in both modes, with     sign-off slack check, and the table in the run
+the slack before and after at both corners                    record
+============================================================  ===================================================
