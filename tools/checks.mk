@@ -43,7 +43,7 @@ endef
 # An ECO level runs its patched copy of the RTL
 XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,rtl)
 
-xcheck: $(if $(ECO_OF),$(ECO1_SRC)/applied)
+xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied)
 	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
 
 # Planted fault: m_axis_tvalid loses its reset
