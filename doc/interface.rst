@@ -380,7 +380,9 @@ after the release, and the closing beat is loaded on the same edge.
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during core
 reset, and ``m_axis_tvalid`` is low during host reset. After a core reset the first beat is accepted no
 earlier than the third ``core_clk`` edge after the release, and after a host reset ``m_axis_tvalid`` rises
-no earlier than the third ``host_clk`` edge after the release.
+no earlier than the third ``host_clk`` edge after the release. These bounds hold in the functional mode.
+With ``test_mode`` high the reset synchronizers and the release registers are bypassed, and the first beat
+after a core reset is accepted on the second ``core_clk`` edge after the release.
 
 Where requests meet
 -------------------

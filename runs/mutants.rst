@@ -138,3 +138,127 @@ other reset runs, both       pass                 pass
 
 With the fix, ``make test-base test-final`` passes 11 of 11 runs on each revision, and the workload run
 gives 1,282 cycles a tile on both.
+
+Release register's test-mode condition
+--------------------------------------
+
+Every core unit takes its reset from a release register (``reset_stage``) whose output is
+``test_mode ? rst_n_in : released & rst_n_in``. The sign-off mutation checks left the inverted condition,
+``test_mode ? released & rst_n_in : rst_n_in``, as a survivor that was never run. With it a unit leaves
+reset one core edge early in the functional mode, because it takes the synchronizer's output directly,
+and one edge late in test mode, because the release register is no longer bypassed there.
+
+We put the inversion into ``reset_stage.sv`` in a scratch copy of the RTL, so that all 19 release
+registers carry it, and ran every bench that instantiates the module::
+
+   sed -i 's/test_mode ? rst_n_in : (released \& rst_n_in)/test_mode ? (released \& rst_n_in) : rst_n_in/' \
+       <copy>/reset_stage.sv
+   verilator --binary --timing --top-module puu_tb -Wno-fatal -Wno-lint -Wno-SPECIFYIGN -DFUNCTIONAL \
+       --build-jobs 4 --Mdir <build folder> -o Vpuu_tb <copy>/revision_base.sv <copy>/puu_pkg.sv \
+       <the other files of the copy> <cell and SRAM models> tb/puu_tb.sv
+   <build folder>/Vpuu_tb +test=reset_both +seed=5 +verilator+rand+reset+2 +period_ns=6.666
+   make -C tests/unit/front_end RTL=<copy> BUILD=<scratch>
+   make -C tests/unit/front_end RTL=<copy> BUILD=<scratch> REVISION=final
+
+The testbench ran every entry of ``TB_RUNS`` in this way on both revisions. The release register's
+proof was run as ``make proofs`` runs it, with the copy's ``reset_stage.sv`` in place of the released one.
+The engine and back-end unit benches do not instantiate the module.
+
+===========================================  ==================================================
+Bench on the copy                            Verdict
+===========================================  ==================================================
+``TB_RUNS``, base                            11 of 11 ``BENCH PASS``
+``TB_RUNS``, final                           11 of 11 ``BENCH PASS``
+front-end unit bench, base and final         24 of 24 pass on each
+release register proof                       fails: ``model found for base case: FAIL!``
+``test_mode_reset`` (new), base and final    ``BENCH FAIL (3 errors)`` on each
+===========================================  ==================================================
+
+So the functional half was already caught by the proof, though not by a simulation. The new testbench
+(``tests/test_mode/test_mode_reset_tb.sv``, described in Testbench cases under Test-mode resets)
+holds ``test_mode`` at 1 and offers a beat from the first core edge after each core release. On the
+released RTL the beat is taken on edge 2, and on the copy on edge 3::
+
+   [780000] ERROR first beat after the core reset taken on core edge 3 after the release, expected edge 2
+   [471780000] ERROR first beat after the core reset taken on core edge 3 after the release, expected edge 2
+   [1557940000] ERROR first beat after the core reset taken on core edge 3 after the release, expected edge 2
+   BENCH FAIL (3 errors)
+
+A scratch copy of the same testbench with ``test_mode`` tied to 0 gives the functional mode. There the
+first beat is taken on edge 5 on the released RTL and on edge 4 on the copy, which both meet the
+interface specification's "no earlier than the third ``core_clk`` edge after the release".
+
+===========  ================  ==================
+RTL          functional mode   test mode
+===========  ================  ==================
+released     edge 5            edge 2
+inverted     edge 4            edge 3
+===========  ================  ==================
+
+Note that the specification's rule does not hold in test mode, where the released design takes the
+first beat on edge 2, on the RTL and on the routed netlist alike. That follows from the bypass that the
+same specification asks for, so the rule should be read as one of the functional mode.
+
+One instance at a time
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off check mutates one instance of the flattened design, not the module. We gave each of the nine
+instance statements in turn an inverted copy of the module (``reset_stage_inverted``, the lanes and the
+engines being one statement each) and ran the base revision's ``TB_RUNS`` and ``test_mode_reset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance statement
+     - ``TB_RUNS``
+     - ``test_mode_reset``
+   * - ``u_ingest_reset``
+     - 11 pass
+     - fail (3 errors)
+   * - ``u_gearbox_reset``, ``u_lane_reset`` (8 lanes), ``u_sum_reset``, ``u_cordic_reset``,
+       ``u_quality_reset``, ``u_dispatch_reset``, ``u_engine_reset`` (4 engines), ``u_output_reset``
+     - 11 pass each
+     - pass each
+
+Only the ingest owns a port register that rises right after its reset. Each other unit gets no input
+before the third core edge after the release in either mode (the beat taken on edge 2 in test mode
+reaches the gearbox on edge 3), and no host-domain register has a release register, so one edge more or
+less in reset leaves no trace at the ports. Those 18 registers stay survivors at the RTL's ports.
+
+Routed netlist
+~~~~~~~~~~~~~~
+
+The condition exists for the scan modes. Every release register is a scan flop, and with the inversion
+the bit that it holds during a shift resets its whole unit whenever it is 0, so the unit's flops stop
+shifting. In the routed base netlist (``build/base/6_final.v``) the inversion appears as a 2-input mux
+selected by a buffered or inverted ``test_mode`` after each release register's AND gate. A scratch script
+traced each ``released`` register through buffers to its mux and swapped the mux's data inputs, 19 muxes
+in all, or only engine 0's. Each netlist was built with the scan check's Verilator flags, the kit's cells
+from Liberty and the scan check's clock gate model, with 4 build jobs, and run with the new testbench and
+with the scan check's own testbench (``tests/scan/scan_shift_tb.sv``, no reset, random start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Port run
+     - Shift after the reset
+     - Scan shift check
+   * - released, base and final (``make test_mode_netlist``)
+     - pass
+     - 8 of 8 chains
+     - passed in the release run, not run again
+   * - all 19 muxes swapped
+     - fail, first beat on edge 3
+     - 1 of 8 chains
+     - 1 of 8 chains
+   * - engine 0's mux swapped
+     - pass
+     - 6 of 8 chains
+     - not run
+
+With all 19 swapped, chains 0 to 6 fail with 1,075 to 1,145 of their 2,216 or 2,217 compared bits wrong,
+and chain 7, on ``host_clk``, passes because the host domain has no release register. With engine 0's
+alone, chains 0 and 1 fail. A port run takes 20 s on the netlist and a shift 2 s, after a build of about
+four minutes. So the mutant is visible in a stitched netlist, where the scan shift check would catch
+it, but 18 of its 19 places cannot be seen at the RTL's ports in any mode.

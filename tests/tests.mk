@@ -116,3 +116,73 @@ proofs_bad:
 	else \
 		echo "selftest: 0 passed, 1 failed (no result in $(PROOF_DIR)/pdv_bit16.log)"; exit 1; \
 	fi
+
+# Resets that end in test mode, each followed at once by an access at the ports, on the RTL of both
+# revisions. The bench starts from a random state.
+TEST_MODE_BUILD = $(BUILD)/test_mode
+TEST_MODE_TB = tests/test_mode/test_mode_reset_tb.sv
+TEST_MODE_FLAGS = --binary --timing --top-module test_mode_reset_tb -Wno-fatal -Wno-lint -Wno-SPECIFYIGN \
+	-DFUNCTIONAL --build-jobs 4
+TEST_MODE_RUN = +verilator+rand+reset+2 +verilator+seed+1
+
+# $(1): RTL folder, $(2): build folder, as one shell command that leaves the verdict of each revision in
+# $(2)/<revision>.log
+define test_mode_runs
+for revision in $(TB_REVISIONS); do \
+	mkdir -p $(2)/$$revision; \
+	verilator $(TEST_MODE_FLAGS) --Mdir $(2)/$$revision -o Vtest_mode $(1)/revision_$$revision.sv \
+		$$(ls $(1)/*_pkg.sv | grep -v /revision_) $$(ls $(1)/*.sv | grep -v -e /revision_ -e _pkg.sv) \
+		$(TB_MODELS) $(TEST_MODE_TB) > $(2)/$$revision.build.log 2>&1 \
+		|| { tail -30 $(2)/$$revision.build.log; exit 1; }; \
+	$(2)/$$revision/Vtest_mode +test=ports +revision=$$revision $(TEST_MODE_RUN) > $(2)/$$revision.log 2>&1; \
+	echo "$$revision: $$(sed '/^- .*Verilog \$$finish/,$$d' $(2)/$$revision.log | tail -1)"; \
+done
+endef
+
+.PHONY: test_mode_reset test_mode_reset_bad test_mode_netlist
+test_mode_reset:
+	@$(call test_mode_runs,rtl,$(TEST_MODE_BUILD)); \
+	passed=$$(for revision in $(TB_REVISIONS); do sed '/^- .*Verilog \$$finish/,$$d' $(TEST_MODE_BUILD)/$$revision.log | tail -1; done \
+		| grep -c '^BENCH PASS$$'); \
+	echo "test_mode_reset: $$passed passed, $$(( $(words $(TB_REVISIONS)) - passed )) failed"; \
+	[ $$passed -eq $(words $(TB_REVISIONS)) ]
+
+# Planted fault: every release register takes the synchronizer's output in test mode and bypasses it in
+# the functional mode. The bench must fail on the first beat after each core reset.
+TEST_MODE_BAD = $(TEST_MODE_BUILD)/bad
+test_mode_reset_bad:
+	@rm -rf $(TEST_MODE_BAD) && mkdir -p $(TEST_MODE_BAD) && cp -r rtl $(TEST_MODE_BAD)/rtl
+	@perl -0pi -e 's/test_mode \? rst_n_in : \(released & rst_n_in\)/test_mode ? (released & rst_n_in) : rst_n_in/ or die "fault not planted\n"' \
+		$(TEST_MODE_BAD)/rtl/reset_stage.sv
+	@$(call test_mode_runs,$(TEST_MODE_BAD)/rtl,$(TEST_MODE_BAD)); \
+	caught=0; \
+	for revision in $(TB_REVISIONS); do \
+		grep -q '^BENCH FAIL' $(TEST_MODE_BAD)/$$revision.log \
+			&& grep -q 'first beat after the core reset taken on core edge 3' $(TEST_MODE_BAD)/$$revision.log \
+			&& caught=$$((caught + 1)); \
+	done; \
+	echo "selftest: $$caught passed, $$(( $(words $(TB_REVISIONS)) - caught )) failed"; \
+	[ $$caught -eq $(words $(TB_REVISIONS)) ]
+
+# The same bench on the netlist that the scan shift check reads: the port run, and a shift through every
+# chain from the first edge after both resets end in test mode
+test_mode_netlist: scan_netlist
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/cells.v
+	@mkdir -p $(TEST_MODE_BUILD)/netlist/$(REVISION)
+	@echo "building the test-mode model of $(CHECKS_DIR)/scan/$(REVISION)/netlist.v"
+	@verilator $(GATE_SIM_FLAGS) --top-module test_mode_reset_tb --Mdir $(TEST_MODE_BUILD)/netlist/$(REVISION)/obj \
+		-o Vtest_mode $(CHECKS_DIR)/cells.v tests/scan/clock_gate_cell.sv $(CHECK_SRAM_MODELS) \
+		$(CHECKS_DIR)/scan/$(REVISION)/netlist.v $(TEST_MODE_TB) > $(TEST_MODE_BUILD)/netlist/$(REVISION)/build.log 2>&1 \
+		|| { tail -30 $(TEST_MODE_BUILD)/netlist/$(REVISION)/build.log; exit 1; }
+	@lengths=$$(awk '{count[$$1]++} END {for (chain in count) printf "+chain%d=%d ", chain, count[chain]}' $(SCAN_CHAINS)); \
+	passed=0; \
+	for test in ports shift; do \
+		log=$(TEST_MODE_BUILD)/netlist/$(REVISION)/$$test.log; \
+		$(TEST_MODE_BUILD)/netlist/$(REVISION)/obj/Vtest_mode +test=$$test +revision=$(REVISION) $$lengths \
+			$(TEST_MODE_RUN) > $$log 2>&1; \
+		verdict=$$(sed '/^- .*Verilog \$$finish/,$$d' $$log | tail -1); \
+		echo "$(REVISION) netlist, $$test: $$verdict"; \
+		[ "$$verdict" = "BENCH PASS" ] && passed=$$((passed + 1)); \
+	done; \
+	echo "test_mode_netlist: $$passed passed, $$((2 - passed)) failed"; \
+	[ $$passed -eq 2 ]
