@@ -6,6 +6,27 @@ and 0.2 ns setup uncertainty on ``core_clk``. Before the clock tree the clocks a
 not judged. Utilization is standard-cell area (fill excluded) over the core less the SRAMs and the
 keep-out, as the floorplan check measures it.
 
+Sign-off's placement check reports a ``utilisation_pct`` of its own that counts another area, so the two
+must not be compared. It puts the SRAMs in the numerator with the cells and divides by the whole core,
+keep-out included, and it is taken on the routed layout, after the clock tree and repair. Its core is the
+rows' bounding box (463 rows of 3.78 um, 2,450.4 x 1,750.14 um = 4,288,543 um2). Ours is the core box of
+the settings (2,450.4 x 1,752.44 um = 4,294,179 um2), less the twelve SRAMs (eight of 784.48 x 118.78 um
+and four of 596.48 x 118.78 um, 1,028,844 um2) and the keep-out's part of the core (345.2 x 346.22 um =
+119,515 um2), which leaves 3,145,820 um2. Neither takes out the halos (219,400 um2 of placement blockage
+along the SRAMs) or the soft blockages of the channels between them (47,816 um2). For release 1.0:
+
+=====================================================  ======================  ======================
+Figure                                                 Base                    Final
+=====================================================  ======================  ======================
+floorplan check, placed: cells / 3,145,820 um2         1,779,384 um2, 56.6%    2,009,125 um2, 63.9%
+the same measure on the routed layout                  1,858,018 um2, 59.1%    2,124,202 um2, 67.5%
+sign-off, routed: (cells + 1,028,844) / 4,288,543 um2  2,886,862 um2, 67.3%    3,153,046 um2, 73.5%
+=====================================================  ======================  ======================
+
+Sign-off's placement check alone on the released base layout reports these figures (121,510 cells,
+1,858,018 um2 of cells, 1,028,844 um2 of macros, 67.32%). The final revision's cell area is the one that
+its release run recorded, and the rest is read from its DEF with the floorplan check's own code.
+
 .. list-table::
    :header-rows: 1
 

@@ -63,3 +63,16 @@ commit 5043ae0 (56.4% on the frozen RTL). The final revision now passes the floo
 (full phases for 71 steps, the row above and the mask), about 11,000 cells where 8,000 were estimated.
 Placement alone moves the figure by about half a point between runs of nearly the same netlist, as the
 rows above show.
+
+Sign-off's utilization
+----------------------
+
+Sign-off's placement check reports 67.3% for the base and 73.5% for the final revision of release 1.0.
+That figure is the cell area and the SRAM area together over the rows' bounding box (4,288,543 um2), on
+the routed layout. For the final revision it is (2,124,202 + 1,028,844) / 4,288,543 = 73.5%. The floorplan
+check divides the cell area alone by the core less the SRAMs and the keep-out (3,145,820 um2) and reads
+the placed design, so the same revision gives 2,009,125 / 3,145,820 = 63.9% there, and 2,124,202 /
+3,145,820 = 67.5% on the routed layout. The clock tree and the repair after placement add 7,447 cells
+(115,077 um2) to the final revision and 6,077 cells (78,634 um2) to the base. Only the floorplan check's
+figure is held to the specification's 57% and 62%. The opening notes of Runs derive both figures for
+both revisions.
