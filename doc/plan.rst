@@ -516,7 +516,7 @@ The ECO stage runs on the released database, in three steps:
 Each new register takes its clock from the nearest leaf of its engine's gated clock that drives registers
 only and still has a free place (a leaf drives at most eight pins), so it is as deep in the tree as the
 registers beside it. SRAM clock taps and upper nets of the tree are never used. If no such leaf lies within
-150 um, a new leaf is made by copying the buffers below the first net above its neighbour's leaf that has
+40 um, a new leaf is made by copying the buffers below the first net above its neighbour's leaf that has
 room, so it has the same depth and stays below the engine's clock gate. Reset and scan enable come from
 the neighbouring read register's nets, and repair splits them where they exceed the fanout limit.
 

@@ -175,8 +175,10 @@ foreach entry $eco_registers {
     if {$state ne "new"} {
         continue
     }
-    set register [odb::dbInst_create $block [master $scan_flop] $name]
-    dict set new_register_names $name 1
+    # The layout keeps the brackets of a register's name escaped, as DEF writes them, or a reader of the
+    # DEF takes them for a bus index
+    set register [odb::dbInst_create $block [master $scan_flop] [string map {[ \\[ ] \\]} $name]]
+    dict set new_register_names [$register getName] 1
     set twin [inst $sibling]
     foreach shared {CLK RESET_B SCE} {
         connect [iterm $register $shared] [[iterm $twin $shared] getNet]
@@ -708,7 +710,7 @@ set stream [open $build/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
     set index 0
     foreach name [dict get $chains $chain] {
-        puts $stream "$chain $index $name"
+        puts $stream "$chain $index [string map {\\ {}} $name]"
         incr index
     }
 }

@@ -17,8 +17,10 @@ proc read_names {file} {
     set names [dict create]
     set stream [open $file]
     foreach line [split [read $stream] \n] {
-        if {[llength $line] > 0} {
-            dict set names [lindex $line 0] 1
+        # names keep their escapes, so the line is split, not read as a list
+        set name [lindex [split [string trim $line] " "] 0]
+        if {$name ne ""} {
+            dict set names $name 1
         }
     }
     close $stream
@@ -128,7 +130,7 @@ set_dont_touch [get_cells *]
 foreach name [dict keys $patch_cells] {
     # the taps on released nets stay, or repair would hang the ECO's loads back on those nets
     if {![string match "${eco_prefix}_tap_*" $name]} {
-        unset_dont_touch [get_cells $name]
+        [$block findInst $name] setDoNotTouch 0
     }
 }
 

@@ -15,9 +15,10 @@ set macro_pin_offset 26.0
 set tap_buffer sg13g2_buf_1
 
 # Clock
-# A new register joins a leaf of its sibling's clock with a free place, the nearest within this distance.
-# Liberty's fanout limit of 8 binds the clock leaves too.
-set clock_leaf_reach 150.0
+# A new register joins a leaf of its sibling's clock with a free place, the nearest within this distance, so
+# that its clock wire stays short: at 150 um some leaves broke sign-off's clock slew limit of 150 ps at the
+# typical corner. Liberty's fanout limit of 8 binds the clock leaves too.
+set clock_leaf_reach 40.0
 set clock_leaf_fanout 8
 
 # Repair rounds on the routed database
