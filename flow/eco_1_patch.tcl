@@ -492,10 +492,12 @@ set moved_clocks 0
 set new_leaves {}
 foreach register $new_registers {
     set own [[iterm $register CLK] getNet]
-    if {[sink_count $own] <= $clock_leaf_fanout} {
+    lassign [term_centre [iterm $register CLK]] x y
+    lassign [term_centre [$own getFirstOutput]] own_x own_y
+    if {[sink_count $own] <= $clock_leaf_fanout
+        && (abs($own_x - $x) + abs($own_y - $y)) / double($dbu) <= $clock_leaf_reach} {
         continue
     }
-    lassign [term_centre [iterm $register CLK]] x y
     set best ""
     set best_distance Inf
     foreach leaf [dict get $leaves [clock_root $own]] {
