@@ -1,0 +1,138 @@
+ECO 1 on the released layouts
+=============================
+
+ECO 1 puts the quality field into bits 31:25 of every pixel word (interface specification, Output
+stream). The ECO stage (plan, section "ECO 1: quality in the output word") runs on each revision's
+released routed database, which ``make gds`` rebuilds exactly from the release 1.0 sources. These runs
+decided its form. All of them are ``make eco REVISION=<revision>_eco1`` at 8 threads, a few minutes
+each, judged first by the flow's own extraction and then by ``signoff run --only slack,frozen``.
+
+What changes
+------------
+
+The cone report of the stage (``build/<level>/eco/cones.txt``) on the patched RTL's synthesis:
+
+=============================================  ============  ============
+Figure                                         base_eco1     final_eco1
+=============================================  ============  ============
+changed registers (new)                        104 (48)      104 (48)
+cone cells copied                              315           320
+cone nets taken from released nets             78            54
+equal values refused for other inputs          0             0
+released gates removed as dead                 62            63
+released nets tapped by a buffer               175           174
+new registers on another leaf (new leaves)     48 (27)       48 (17)
+new registers in a link outside their branch   21            20
+=============================================  ============  ============
+
+Only the 56 unload registers of bits 31:25 and 63:57 and the 48 new read registers change. The output
+mux, FIFO and host registers of those bits were kept by synthesis in release 1.0 and already carry the
+bits with the same logic. The report's cross-check lists no changed register whose cone reads the same
+signals as before. It also counts 257 (base) and 127 (final) unlisted registers whose cones read other
+signals in the two syntheses, which is synthesis sharing logic differently; the equivalence proofs decide
+those, and pass (below).
+
+The removed gates are the old next-state gates of the unload registers (an AND of the register's output
+with its hold enable, one per bit) and the buffers and inverters that fed only them. They are the
+``except`` list of each ECO level's ``[frozen]`` table.
+
+Trials
+------
+
+The first trial copied the cones as synthesized and repaired them on placement estimates. Two things went
+wrong. The estimates showed released paths failing that pass when extracted, and repair then changed
+the clock tree and moved three released cells. A released path from the core reset synchronizer to lane
+4's clock gate, untouched by the ECO, went to -0.324 ns at the flow's extraction. Repair also shifted
+released cells by one site to make room for its buffers, and eight moved in the second trial. The stage
+now routes the patch as placed, repairs only on extracted wires, sets every released cell dont_touch and
+locked during repair and routing, and gives repair ``-skip_cell_moves -skip_last_gasp``. After that no
+released cell moved and none was resized.
+
+In the final revision the copied cones also built the unload enable again from the output mux in the
+east column, a long path into each engine, and hung the lane-select gates on the released read
+registers that feed the pop loop's bucket select. The engines' pop paths fell from -0.09 to -0.256 ns at
+the flow's extraction. Cone nets are now taken from released nets that give the same values on 4,096
+random patterns and read the same registers, macro pins and ports, which cut the cone from 421 to 320
+cells, and every released net that the ECO reads is tapped by its own buffer beside its driver.
+
+Sign-off then showed the clock attachment at fault, three times. New registers had joined nets of the tree above the
+leaves, because such nets have free places. One read register of engine 1 was clocked early and missed
+its read by 0.031 ns, and in the base revision a read register of engine 3 on a level-four net missed
+hold by 0.007 ns on its new scan link into engine 2. A leaf is now a net whose buffer drives registers
+alone, and a new scan link runs between registers of the same engine clock where the chain's share
+allows. Next, leaves up to 150 um away gave eight clock pins of final_eco1 164 ps of slew at the
+typical corner, against sign-off's 150 ps, and two read registers of its engine 2 still sat on their
+neighbour's leaf 300 and 400 um away, because that leaf had room. A new register now takes a leaf within
+40 um, else a new leaf beside it, and so every one of them got its own nearby leaf (27 new leaves in
+base_eco1, 17 in final_eco1).
+
+=====================================================  ==================  =================  ===============
+Final revision trial                                   flow setup (ns)     sign-off setup     sign-off hold
+=====================================================  ==================  =================  ===============
+release 1.0 (for comparison)                           -0.086              +0.069             +0.128
+cones as synthesized                                   -0.256              not run            not run
+cones from released nets where they match              -0.226              -0.031             +0.010
+leaves drive registers only, scan links by branch      -0.197              not run            not run
+taps on released nets                                  -0.169              +0.088             +0.057
+leaves within 40 um (kept)                             -0.194              +0.097             +0.128
+=====================================================  ==================  =================  ===============
+
+The flow's extraction reads the engines' pop paths about 0.16 ns worse than sign-off, as it did in
+release 1.0. The base revision's ECO reads +0.048 ns in the flow and +0.164 ns in sign-off.
+
+The first whole sign-off run of the final ECO level failed its parasitics check: 186 nets had partial
+parasitics. They were the nets of the 48 new registers, whose names the stage had created with bare
+brackets, while the layout keeps a register's brackets escaped, so a reader of the DEF took them for bus
+indices and lost the pins. The stage now creates them escaped, and the run was started again.
+
+New paths at placement
+----------------------
+
+Before routing, the patch stage times the new paths on placement estimates
+(``build/<level>/eco_1_patch.rpt``). The quality macro reads into the new registers had +0.521 ns (base)
+and +0.497 ns (final), with each register beside its pin, so neither the patch nor the RTL needed another
+register there. The unload registers' new inputs read -2.6 and -1.8 ns: minimum-size gates and taps
+driving wires across the engine band, unsized and unbuffered. Repair on the routed wires sized and
+buffered them, and none of them is among the worst paths of the ECO levels.
+
+Before and after
+----------------
+
+Sign-off's slack check on the released layouts rebuilt from the release 1.0 sources
+(``signoff run --only slack``) and on the ECO levels of commit 49b7e92's flow (``signoff run --only
+clocks,slack,frozen,parasitics,electrical``, and equiv for the base):
+
+===========================  ============  ============  ============  ============
+Slack (ns)                   base          base_eco1     final         final_eco1
+===========================  ============  ============  ============  ============
+setup, func, slow            +0.157        +0.164        +0.069        +0.097
+setup, func, typical         +2.392        +2.373        +2.404        +2.396
+setup, func, fast            +2.894        +2.882        +2.879        +2.874
+setup, shift, slow           +4.180        +4.180        +4.162        +4.162
+setup, shift, fast           +5.772        +5.772        +5.752        +5.752
+hold, func, slow             +0.325        +0.340        +0.363        +0.365
+hold, func, fast             +0.123        +0.131        +0.128        +0.128
+hold, shift, slow            +0.325        +0.340        +0.363        +0.365
+hold, shift, fast            +0.123        +0.131        +0.128        +0.128
+===========================  ============  ============  ============  ============
+
+The worst paths are still the engines' pop paths in both revisions, and the ECO's own paths are not among
+them. The clock skew that sign-off reports went from 0.42 to 0.59 ns in the base revision and from 0.64
+to 0.83 ns in the final revision, from the new leaves, which hang from nets up to a few levels above the
+released leaves, with their buffers copied beside the new registers.
+
+Frozen figures of the same runs, against each revision's released routed DEF:
+
+=====================  ============  ============
+Figure                 base_eco1     final_eco1
+=====================  ============  ============
+cells added            1,108         1,409
+cells removed          62            63
+cells resized          0             0
+cells moved            0             0
+nets rerouted          2,891         2,997
+=====================  ============  ============
+
+The cells added are the cone cells, the 48 read registers, the taps, the new clock leaves' buffers and
+repair's buffers on the new nets (the largest share). Nets rerouted counts every net whose wires differ
+from the released DEF, released nets that the router moved aside included.
