@@ -3,7 +3,9 @@
 SYNTHESIS = gatesyn
 # The router's own settings, which the layout stages source after reading each database
 LAYOUT_SETTINGS = tools/layout_hook.tcl
-LAYOUT = LAYOUT_HOOK=$(LAYOUT_SETTINGS) laypnr -threads 8 -no_splash -exit
+LAYOUT = LAYOUT_HOOK=$(LAYOUT_SETTINGS) ECO_HOOK=$(ECO_SETTINGS) laypnr -threads 8 -no_splash -exit
+# The router's own settings for the repair rounds of an ECO
+ECO_SETTINGS = tools/eco_hook.tcl
 
 DESIGN_JSON = designs/puu_$(REVISION).json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
