@@ -173,8 +173,19 @@ $(STAGE_DIR)/eco/cones.tcl: $(STAGE_DIR)/eco/cones.stamp
 
 stage_input_eco_1_patch = $(STAGE_DIR)/eco/cones.tcl $(RELEASED_DIR)/6_final.odb $(RELEASED_DIR)/scan_chains.txt \
 	flow/eco_settings.tcl
-stage_input_eco_2_route = $(STAGE_DIR)/eco_1_patch.odb flow/eco_settings.tcl
+stage_input_eco_2_route = $(STAGE_DIR)/eco_1_patch.odb flow/eco_settings.tcl $(ECO_SETTINGS)
 stage_input_eco_3_final = $(STAGE_DIR)/eco_2_route.odb
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v: $(STAGE_DIR)/eco_3_final.odb ;
+endif
+
+# Picture of an ECO level, with the cells that the released layout does not have in red
+ifneq ($(ECO_OF),)
+.PHONY: eco_picture
+
+eco_picture: $(STAGE_DIR)/eco_cells.png
+
+$(STAGE_DIR)/eco_cells.png: $(STAGE_DIR)/6_final.def $(RELEASED_DIR)/6_final.def flow/eco_picture.py
+	python3 flow/eco_picture.py $< $(RELEASED_DIR)/6_final.def $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 endif

@@ -37,7 +37,12 @@ foreach inst [$block getInsts] {
         dict set released_status [$inst getName] [$inst getPlacementStatus]
     }
 }
-set repair_options {-skip_cell_moves -skip_last_gasp}
+# The router's own repair options for an ECO, where it has any
+set repair_options {}
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+    source $::env(ECO_HOOK)
+    set repair_options $eco_repair_options
+}
 
 proc lock_released {} {
     foreach name [dict keys $::released_status] {

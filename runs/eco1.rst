@@ -45,7 +45,8 @@ the clock tree and moved three released cells. A released path from the core res
 4's clock gate, untouched by the ECO, went to -0.324 ns at the flow's extraction. Repair also shifted
 released cells by one site to make room for its buffers, and eight moved in the second trial. The stage
 now routes the patch as placed, repairs only on extracted wires, sets every released cell dont_touch and
-locked during repair and routing, and gives repair ``-skip_cell_moves -skip_last_gasp``. After that no
+locked during repair and routing, and keeps repair from moving cells and from changing the clock tree
+(the router's settings for that are in its hook of the tool set). After that no
 released cell moved and none was resized.
 
 In the final revision the copied cones also built the unload enable again from the output mux in the
@@ -134,5 +135,9 @@ nets rerouted          2,891         2,997
 =====================  ============  ============
 
 The cells added are the cone cells, the 48 read registers, the taps, the new clock leaves' buffers and
-repair's buffers on the new nets (the largest share). Nets rerouted counts every net whose wires differ
+repair's buffers (the largest share). Hold repair pads ends that meet the flow's hold margin (0.08 ns)
+narrowly as well as those that miss it. In final_eco1 it found 3 ends under the margin and added 146
+buffers, 126 of them on released scan and input paths of the front end near the ingest, which the ECO did
+not touch. They cost nothing in slack (sign-off hold is +0.128 ns, as released) but add cells and rerouted
+nets. Hold repair limited to the ends that miss would leave them out, and was not tried. Nets rerouted counts every net whose wires differ
 from the released DEF, released nets that the router moved aside included.
