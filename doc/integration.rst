@@ -225,6 +225,32 @@ corners and the final one within 2.1%, and the run record "Timing models against
 figures. The largest difference is the final revision's ingest hold at the slow corner, where the model
 reads 0.14 ns better than the block, so the top should keep its own hold margin on that stream.
 
+ECO 1: quality in the output word
+---------------------------------
+
+ECO 1 adds the quality field to every pixel word (interface specification, Output stream). It comes as
+two more levels, ``base_eco1`` and ``final_eco1``, each made on its revision's released routed layout, with
+views of its own (``make views REVISION=base_eco1``) that take the same file names as above. The outline,
+the keep-out, every pin and the LEF abstract are those of release 1.0 (``make lef_compare`` finds all four
+abstracts equal), so an ECO level replaces its revision without a change at the top. The ECO adds cells in
+free sites, so every mask layer of the block changes, not only metal.
+
+The bits that change at the ports are ``m_axis_tdata[31:25]`` and ``m_axis_tdata[63:57]``, the quality
+field of pixel 0 and pixel 1 of each beat. They were 0 in every beat of release 1.0 but were already
+driven by the host side's output registers, which held 0 from reset, so they were registered outputs
+there too. The timing models therefore show the same kind of arc on them in both releases, a
+clock-to-output arc from ``host_clk``, and its delay moved by under 1 ps (2.237 and 2.238 ns at the slow
+corner for ``m_axis_tdata[25]`` in the final revision). Every other port, and the beat order, TLAST,
+TUSER and the closing beat, are as in release 1.0. A top that compared the released bits with 0 must now
+take them as data.
+
+Inside the block the ECO changes the engines only: 56 unload registers take the field, and 48 new registers
+read the key's lower bits from the quality memories. The new registers are scan flops on the seven
+``core_clk`` chains, which grow to 1,966 flops each in the base revision and 2,258 or 2,259 in the final
+one, and chain 7 is unchanged. The scan chain order is written with each ECO level's layout
+(``build/<level>/scan_chains.txt``), so the top's test program must take the ECO level's order, not release
+1.0's.
+
 Limits of the release
 ---------------------
 
