@@ -283,3 +283,26 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in the kit's main deck
      - base 101,839 synthesized, 121,510 routed; final 112,976 and 135,178
      - base 56.6%, final 63.9% placed
+   * - `eco1 <eco1.rst>`_ (trials)
+     - 914d289 to 49b7e92
+     - final_eco1
+     - ECO stage to GDS, then ``signoff run --only`` slack, frozen, clocks and the like, seven forms of the
+       stage
+     - flow -0.256 to -0.169; sign-off -0.031 to +0.097
+     - flow -0.13 to 0
+     - sign-off +0.010 to +0.128
+     - incremental, 0
+     - 0 (router)
+     - 320 to 421 cone cells, 1,144 to 1,409 cells added
+     - released placement
+   * - `eco1 <eco1.rst>`_
+     - 18d28d9
+     - final_eco1
+     - whole sign-off run with ``--record``, SIGNOFF OPEN, 29 checks passed, equiv open (``tool:`` row)
+     - +0.097 (sign-off, slow corner)
+     - 0
+     - +0.128 (fast corner)
+     - incremental, 0
+     - 0 (router), 0 in 862 deck rules
+     - 114,782 synthesized, 136,524 routed without fill (1,409 added, 63 removed)
+     - 68.0% routed (67.5% in release 1.0), floorplan check's measure

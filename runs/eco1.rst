@@ -141,3 +141,47 @@ buffers, 126 of them on released scan and input paths of the front end near the 
 not touch. They cost nothing in slack (sign-off hold is +0.128 ns, as released) but add cells and rerouted
 nets. Hold repair limited to the ends that miss would leave them out, and was not tried. Nets rerouted counts every net whose wires differ
 from the released DEF, released nets that the router moved aside included.
+
+Whole sign-off runs
+-------------------
+
+Each ECO level then had a whole run, ``signoff run signoff/puu_<level>.toml --record -j 12``, on the layouts
+of commit 49b7e92's flow, which a fresh clone in CI rebuilt byte for byte (the final level's DEF compared).
+The final level's run, from commit 18d28d9, took 64 minutes, 62 of them in the DRC deck with its extra
+rules:
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 577 s
+   PASS  mutants      2 of 2 items passed, 621 s
+   PASS  lvs          11 of 11 items passed, 1169 s
+   PASS  rtl          7 of 7 items passed, 1630 s
+   PASS  drc          3 of 3 items passed, 3847 s
+   OPEN  equiv        5 of 6 items passed, 582 s
+           error registers: 8 of 15910 registers' next states are undecided:
+           u_front_end.u_quality.gen_pdv.u_pdv_quality.product_high[11], ... [open: tool: ...]
+   SIGNOFF OPEN puu_final_eco1 (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels,
+   faults, record
+
+The undecided registers are the high half of the PDV unit's product, which the ECO leaves as released.
+The ECO netlist keeps release 1.0's multiplier, and the synthesis of the patched RTL, which is the
+reference of the equiv check, built it in another form. The check's engine gave no answer on them, also
+with every time-out four times longer (``patience = 4``, 288 s against 343 s, so it is no time-out). In
+release 1.0 the reference was the synthesis that the layout came from, and the check passed. ``make equiv
+REVISION=final_eco1`` proves the routed netlist equal to the patched RTL, and sign-off's rtl check proved
+14,919 of 15,911 next states against the patched RTL and found no difference in 64 random runs of 20,000
+cycles for the rest. The item stands in ``signoff/pending`` as a ``tool:`` row.
+
+============================  =====================  =====================
+Figure                        final (release 1.0)    final_eco1
+============================  =====================  =====================
+setup, slow corner            +0.069 ns              +0.097 ns
+hold, fast corner             +0.128 ns              +0.128 ns
+power (workload, typical)     116.5 mW               117.8 mW
+IR drop, VDD / VSS            0.130% / 0.111%        0.131% / 0.115%
+DRC                           0 in 862 rules         0 in 862 rules
+coverage, lines / branches    99.24% / 97.61%        99.24% / 97.61%
+mutants, all / control        27 of 30 / 17 of 20    28 of 30 / 17 of 20
+cycles a tile                 1,282                  1,282
+clock skew                    0.64 ns                0.83 ns
+============================  =====================  =====================
