@@ -306,3 +306,15 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in 862 deck rules
      - 114,782 synthesized, 136,524 routed without fill (1,409 added, 63 removed)
      - 68.0% routed (67.5% in release 1.0), floorplan check's measure
+   * - `eco1 <eco1.rst>`_
+     - 2d52763
+     - base_eco1
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks (a first run beside CI was killed
+       for want of memory)
+     - +0.164 (sign-off, slow corner)
+     - 0
+     - +0.131 (fast corner)
+     - incremental, 0
+     - 0 (router), 0 in 862 deck rules
+     - 102,796 synthesized, 1,108 cells added and 62 removed
+     - 59.5% routed (59.1% in release 1.0), floorplan check's measure

@@ -185,3 +185,32 @@ mutants, all / control        27 of 30 / 17 of 20    28 of 30 / 17 of 20
 cycles a tile                 1,282                  1,282
 clock skew                    0.64 ns                0.83 ns
 ============================  =====================  =====================
+
+The base level's first whole run, started at 01:36 beside a CI run in a fresh clone, was killed by the
+kernel for want of memory after 25 minutes, with its rtl, lvs and routing checks passed and its DRC deck
+running (the sign-off process held 11 GB, and the CI run's layout and sign-off steps the rest). It wrote
+no verdict and no figures. The base level's run was then started again with the machine to itself.
+
+The base level's second whole run, from commit 2d52763 with the machine to itself, took 62 minutes, 58 of
+them in the DRC deck:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1479 s
+   PASS  drc          3 of 3 items passed, 3491 s
+   SIGNOFF PASS puu_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================  =====================  =====================
+Figure                        base (release 1.0)     base_eco1
+============================  =====================  =====================
+setup, slow corner            +0.157 ns              +0.164 ns
+hold, fast corner             +0.123 ns              +0.131 ns
+power (workload, typical)     116.6 mW               118.0 mW
+IR drop, VDD / VSS            0.117% / 0.115%        0.118% / 0.115%
+DRC                           0 in 862 rules         0 in 862 rules
+coverage, lines / branches    99.08% / 97.14%        99.08% / 97.14%
+mutants, all / control        29 of 30 / 18 of 20    29 of 30 / 18 of 20
+rtl points on random cycles   782                    782
+cycles a tile                 1,282                  1,282
+clock skew                    0.42 ns                0.59 ns
+============================  =====================  =====================
