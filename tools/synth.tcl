@@ -1,6 +1,6 @@
-# gatesyn script: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR [units]
+# gatesyn script: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR [units | like CHOICES]
 
-lassign $argv file_list sdc_file out_dir mode
+lassign $argv file_list sdc_file out_dir mode like_file
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count 8
@@ -57,7 +57,16 @@ if {$mode eq "units"} {
     synthesize -effort medium
     set count_file $out_dir/synth_units.txt
 } else {
-    synthesize -effort medium -stages $out_dir/stages
+    # A change on a released layout (an ECO level) builds each operator as the released synthesis did,
+    # from that run's report_choices, so that the parts the change leaves alone keep their released form
+    # and the new netlist can be proved against the released layout. Without it a multiplier of the PDV
+    # unit came out in another form, which sign-off's equiv could not decide against the released cells.
+    set like {}
+    if {$mode eq "like"} {
+        set like [list -like $like_file]
+    }
+    synthesize -effort medium -stages $out_dir/stages {*}$like
+    report_choices > $out_dir/synth_choices.txt
     write_netlist $out_dir/synth.v
 
     report_results > $out_dir/synth_results.txt

@@ -15,14 +15,22 @@ SYNTH_DIR = $(BUILD)/$(REVISION)/synth
 
 synth: $(BUILD)/$(REVISION)/1_synth.v
 
-$(BUILD)/$(REVISION)/1_synth.stamp: FORCE
-	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+# An ECO level (base_eco1, final_eco1) builds its operators as its released revision's synthesis did, from
+# the choices that run wrote (a copy, taken before each build)
+SYNTH_RELEASED = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
+SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choices.txt)
+
+$(BUILD)/$(REVISION)/1_synth.stamp: $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/1_synth.v) FORCE
+	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
 
 $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(SYNTH_DIR)/rtl.f
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(if $(SYNTH_LIKE),cp $(SYNTH_LIKE) $(SYNTH_DIR)/released_choices.txt)
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) \
+		$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(if $(SYNTH_LIKE),@grep 'FLOW-063' $(SYNTH_DIR)/synth.log || { echo "no operator built as the released synthesis"; exit 1; })
 	cp $(SYNTH_DIR)/synth.v $@
 	@cat $(SYNTH_DIR)/synth_count.txt
 
