@@ -20,7 +20,8 @@ synth: $(BUILD)/$(REVISION)/1_synth.v
 SYNTH_RELEASED = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
 SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choices.txt)
 
-$(BUILD)/$(REVISION)/1_synth.stamp: $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/1_synth.v) FORCE
+$(BUILD)/$(REVISION)/1_synth.stamp: FORCE
+	$(if $(SYNTH_RELEASED),$(MAKE) --no-print-directory synth REVISION=$(SYNTH_RELEASED))
 	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
 
 $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
