@@ -20,6 +20,11 @@ synth: $(BUILD)/$(REVISION)/1_synth.v
 SYNTH_RELEASED = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
 SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choices.txt)
 
+# The build must say how many operators it built as the released run did (FLOW-063), and that must be
+# at least 95 in 100: only operators that the patch changes are built anew
+SYNTH_LIKE_CHECK = awk '/FLOW-063/ { found = 1; print; if ($$3 * 100 < $$5 * 95) bad = 1 } \
+	END { if (!found) print "no count of operators built as the released synthesis"; exit (!found || bad) }'
+
 $(BUILD)/$(REVISION)/1_synth.stamp: FORCE
 	$(if $(SYNTH_RELEASED),$(MAKE) --no-print-directory synth REVISION=$(SYNTH_RELEASED))
 	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
@@ -31,7 +36,7 @@ $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) \
 		$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(if $(SYNTH_LIKE),@grep 'FLOW-063' $(SYNTH_DIR)/synth.log || { echo "no operator built as the released synthesis"; exit 1; })
+	$(if $(SYNTH_LIKE),@$(SYNTH_LIKE_CHECK) $(SYNTH_DIR)/synth.log)
 	cp $(SYNTH_DIR)/synth.v $@
 	@cat $(SYNTH_DIR)/synth_count.txt
 
