@@ -497,7 +497,12 @@ have reached the FIFO's read mux and the host registers, and chain 7 with them.
 
 The ECO stage runs on the released database, in three steps:
 
-1. Patch. The patched RTL is synthesized as the released RTL was. For each changed register, its fan-in
+1. Patch. The patched RTL is synthesized as the released RTL was, with each operator (sums, products,
+   comparisons) built in the form that the released revision's synthesis chose for it, from the record
+   of those choices that the released run writes. Logic that the ECO leaves alone then keeps its released
+   form in the new netlist, which is what lets the routed ECO netlist be proved equal to it: without
+   that record, the PDV unit's product came out in another form, and the proof of the final level left
+   8 product registers undecided. For each changed register, its fan-in
    cone is copied from that netlist into the layout, down to registers, macro pins and ports, which keep
    their names. A cone net is taken from a released net instead when both give the same values on 4,096
    random patterns and read the same registers, macro pins and ports. Nets that are nearly constant on
