@@ -50,16 +50,16 @@ puu_final,wire_length_um,6.86363e+06
 puu_final_eco1,bench_cycles_per_tile,1282
 puu_final_eco1,bench_steady_end_ns,144044
 puu_final_eco1,bench_steady_start_ns,75704
-puu_final_eco1,cell_area_um2,2.1395e+06
+puu_final_eco1,cell_area_um2,2.13885e+06
 puu_final_eco1,core_area_um2,4.28854e+06
 puu_final_eco1,die_area_um2,4.3296e+06
 puu_final_eco1,excepted_endpoints,16109
 puu_final_eco1,exceptions,14
-puu_final_eco1,hold_slack_ns,0.127839
+puu_final_eco1,hold_slack_ns,0.127831
 puu_final_eco1,max_delays_ns,6.666
 puu_final_eco1,period_ns,6.666
-puu_final_eco1,power_mw,117.827
-puu_final_eco1,setup_slack_ns,0.096906
-puu_final_eco1,synth_cells,114782
+puu_final_eco1,power_mw,117.814
+puu_final_eco1,setup_slack_ns,0.100179
+puu_final_eco1,synth_cells,115217
 puu_final_eco1,timed_endpoints,82693
-puu_final_eco1,wire_length_um,7.11075e+06
+puu_final_eco1,wire_length_um,7.10832e+06
