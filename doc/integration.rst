@@ -232,10 +232,10 @@ ECO 1 adds the quality field to every pixel word (interface specification, Outpu
 two more levels, ``base_eco1`` and ``final_eco1``, each made on its revision's released routed layout, with
 views of its own (``make views REVISION=base_eco1``) that take the same file names as above. The outline,
 the keep-out, every pin and the LEF abstract are those of release 1.0 (``make lef_compare`` finds all four
-abstracts equal), so an ECO level replaces its revision without a change at the top. ``make model_check`` on
-``final_eco1`` finds every port group within 2.5% of the period of its whole sign-off run; the largest
-difference is again the ingest hold at the slow corner, where the model reads 0.17 ns better than the
-block. The ECO adds cells in
+abstracts equal), so an ECO level replaces its revision without a change at the top. ``make model_check`` finds
+every port group within 1.7% of the period on ``base_eco1`` and 2.4% on ``final_eco1``, each against its
+whole sign-off run; final_eco1's largest difference is again the ingest hold at the slow corner, where the
+model reads 0.16 ns better than the block. The ECO adds cells in
 free sites, so every mask layer of the block changes, not only metal.
 
 The bits that change at the ports are ``m_axis_tdata[31:25]`` and ``m_axis_tdata[63:57]``, the quality

@@ -318,3 +318,15 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in 862 deck rules
      - 102,796 synthesized, 1,108 cells added and 62 removed
      - 59.5% routed (59.1% in release 1.0), floorplan check's measure
+   * - `eco1 <eco1.rst>`_
+     - ba97bc1
+     - final_eco1
+     - synthesis keeping the released operators' forms, ECO stage again; whole sign-off run with
+       ``--record``, SIGNOFF PASS, 30 checks
+     - flow -0.167; +0.100 (sign-off, slow corner)
+     - 0
+     - +0.128 (fast corner)
+     - incremental, 0
+     - 0 (router), 0 in 862 deck rules
+     - 115,217 synthesized, 136,464 routed without fill (1,349 added, 63 removed)
+     - released placement

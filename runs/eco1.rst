@@ -214,3 +214,78 @@ rtl points on random cycles   782                    782
 cycles a tile                 1,282                  1,282
 clock skew                    0.42 ns                0.59 ns
 ============================  =====================  =====================
+
+The final level with the released operators' form
+-------------------------------------------------
+
+The equiv check compares the routed netlist with its level's synthesized netlist. In final_eco1 that was
+a synthesis of the patched RTL made from scratch, which built the PDV unit's product (a sum of eight
+masked, shifted terms) with another adder arrangement than release 1.0's synthesis had, while the ECO
+netlist keeps the released cells. The fan-in cone of ``product_high[11]`` had 361 cells in the released
+netlist and 367, of other kinds, in the patched one, and the check's SAT engine decided neither way.
+
+Synthesis now records how it built each operator in the released run, and an ECO level's synthesis
+builds its operators in the same form from that record (plan, "ECO 1", patch step; the tool set's notes
+give the commands). The released netlists came out byte for byte as before, and so did base_eco1's
+patched netlist, so base_eco1's layout and its run above stand. In final_eco1, 184 of 185 operators were
+built as released; the one built anew is the unload word that the patch changes. Sign-off's equiv
+(``--only equiv``) then passed in 63 s against the layout routed before, all 15,910 registers decided.
+The pending row was removed.
+
+The ECO stage was run again on final_eco1's new synthesis (115,217 cells with buffers, against 114,782):
+
+=============================================  =============  =============
+Figure (final_eco1)                            before         now
+=============================================  =============  =============
+cone cells copied                              320            310
+cone nets taken from released nets             54             59
+released nets tapped by a buffer               174            173
+new registers on another leaf (new leaves)     48 (17)        48 (17)
+new registers in a link outside their branch   20             20
+hold buffers added by repair                   146            139
+flow setup after repair                        -0.194 ns      -0.167 ns
+=============================================  =============  =============
+
+Its whole run, ``signoff run signoff/puu_final_eco1.toml --record -j 14`` from commit ba97bc1 (the
+record is in commit d90c65e), took 70 minutes, nearly all of it in the DRC deck with its extra rules (4,212 s):
+
+::
+
+   PASS  equiv        6 of 6 items passed, 362 s
+   PASS  frozen       6 of 6 items passed, 621 s
+   PASS  lvs          11 of 11 items passed, 1288 s
+   PASS  rtl          7 of 7 items passed, 1774 s
+   PASS  drc          3 of 3 items passed, 4212 s
+   SIGNOFF PASS puu_final_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================  =====================  =====================  =====================
+Figure                        final (release 1.0)    final_eco1 before      final_eco1 now
+============================  =====================  =====================  =====================
+setup, slow corner            +0.069 ns              +0.097 ns              +0.100 ns
+setup, typical / fast         +2.404 / +2.879 ns     +2.396 / +2.874 ns     +2.396 / +2.874 ns
+hold, fast corner             +0.128 ns              +0.128 ns              +0.128 ns
+hold, slow corner             +0.363 ns              +0.365 ns              +0.366 ns
+setup, shift, slow            +4.162 ns              +4.162 ns              +4.162 ns
+power (workload, typical)     116.5 mW               117.8 mW               117.8 mW
+IR drop, VDD / VSS            0.130% / 0.111%        0.131% / 0.115%        0.131% / 0.115%
+DRC                           0 in 862 rules         0 in 862 rules         0 in 862 rules
+coverage, lines / branches    99.24% / 97.61%        99.24% / 97.61%        99.24% / 97.61%
+mutants, all / control        27 of 30 / 17 of 20    28 of 30 / 17 of 20    28 of 30 / 17 of 20
+rtl points on random cycles   993                    992                    992
+cycles a tile                 1,282                  1,282                  1,282
+clock skew                    0.64 ns                0.83 ns                0.85 ns
+cells added                   -                      1,409                  1,349
+cells removed                 -                      63                     63
+cells resized / moved         -                      0 / 0                  0 / 0
+nets rerouted                 -                      2,997                  2,934
+equiv                         pass                   open (8 undecided)     pass
+============================  =====================  =====================  =====================
+
+The own checks on the layout that this run signed off (``make checks``, ``make equiv``, ``make views``,
+``make views_check``, ``make model_check`` against this run, ``make lef_compare``): four-state and
+floorplan checks pass; scan shift passes through all eight chains (2,259 or 2,258 flops on chains 0 to
+6, 95 on chain 7); the routed netlist is proved equal to the patched RTL (exit 0); the views check passes
+12 of 12; the model check passes 54 of 54, the largest difference the ingest's hold at the slow corner
+(model +0.667 ns, sign-off +0.504 ns, 2.4% of the period); and all four abstracts are equal. On base_eco1's layout, which did not change, the views check passed 12 of 12
+and the model check 54 of 54 (largest difference 1.7% of the period, the ingest's
+``s_axis_tready`` at the slow corner).
