@@ -242,9 +242,13 @@ cone nets taken from released nets             54             59
 released nets tapped by a buffer               174            173
 new registers on another leaf (new leaves)     48 (17)        48 (17)
 new registers in a link outside their branch   20             20
-hold buffers added by repair                   146            139
 flow setup after repair                        -0.194 ns      -0.167 ns
 =============================================  =============  =============
+
+Hold repair added 139 buffers in its first round and padded 16 more ends that met hold narrowly in its
+second. Of the 155 hold cells in the final DEF, 118 stand in the front end west of x = 700 um, above the
+engine rows, on released paths near the ingest that the ECO did not change (the red column in
+``runs/final_eco1_cells.png``), as in the layout before.
 
 Its whole run, ``signoff run signoff/puu_final_eco1.toml --record -j 14`` from commit ba97bc1 (the
 record is in commit d90c65e), took 70 minutes, nearly all of it in the DRC deck with its extra rules (4,212 s):
