@@ -330,3 +330,15 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in 862 deck rules
      - 115,217 synthesized, 136,464 routed without fill (1,349 added, 63 removed)
      - released placement
+   * - `release11 <release11.rst>`_
+     - d90c65e (clean ``make signoff`` from a fresh clone, 136 minutes)
+     - all four
+     - sign-off runs with ``--release``: base SIGNOFF PASS, 30 checks; base_eco1, final and final_eco1
+       SIGNOFF PASS, 31 checks each; every own check passed
+     - base +0.157, base_eco1 +0.164, final +0.069, final_eco1 +0.100 (sign-off, slow corner)
+     - 0
+     - +0.123, +0.131, +0.128, +0.128 (fast corner)
+     - 0 (ECO levels incremental)
+     - 0 (router), 0 in the kit's main deck (590 rules)
+     - 101,839, 102,796, 112,976 and 115,217 synthesized; 121,510, 122,556, 135,178 and 136,464 routed
+     - released placement on every level
