@@ -40,10 +40,10 @@ if [ -z "$$tally" ]; then tail -20 $(1)/run.log; echo "0 passed, 1 failed"; exit
 echo "$$tally"; exit $$status
 endef
 
-# An ECO level runs its patched copy of the RTL
-XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,rtl)
+# An ECO level runs its patched copy of the RTL, and the low-power level its own
+XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,$(if $(filter final_lp,$(REVISION)),$(BUILD)/lp/src/rtl,rtl))
 
-xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied)
+xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied) $(if $(filter final_lp,$(REVISION)),$(BUILD)/lp/src/applied)
 	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
 
 # Planted fault: m_axis_tvalid loses its reset

@@ -1,4 +1,4 @@
-# gatesyn script: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR [units | like CHOICES]
+# gatesyn script: gatesyn tools/synth.tcl FILE_LIST SDC OUT_DIR [units | like CHOICES | gating]
 
 lassign $argv file_list sdc_file out_dir mode like_file
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,6 +25,12 @@ set_dont_use -quiet {
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 }
 unset_dont_use sg13g2_slgcp_1
+
+# Clock gates on register banks with an enable, for the low-power level. The gate's test pin is left tied
+# low here, and the layout's scan swap joins it to scan_en.
+if {$mode eq "gating"} {
+    set_clock_gating -cells sg13g2_slgcp_1
+}
 
 # Register policy
 # Registers keep their names and their RTL polarity, and constant or equal ones stay, so that the

@@ -25,6 +25,19 @@ SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choic
 SYNTH_LIKE_CHECK = awk '/FLOW-063/ { found = 1; print; if ($$3 * 100 < $$5 * 95) bad = 1 } \
 	END { if (!found) print "no count of operators built as the released synthesis"; exit (!found || bad) }'
 
+# The low-power level (final_lp) builds clock gates on register banks with an enable. gatesyn keeps the
+# enable multiplexer of every register that a timing exception reaches, and the three reset exceptions of the
+# functional constraints reach every register through its clear, so with them it gates nothing ("SEQ-011
+# ... no enable can be taken"). Its synthesis therefore reads a copy of the functional constraints without
+# those three lines, and the layout and sign-off time the resets with the constraints as committed.
+SYNTH_GATING = $(filter final_lp,$(REVISION))
+SYNTH_GATING_SDC = $(SYNTH_DIR)/gating/puu_func.sdc
+RESET_EXCEPTIONS = -e '/^set_max_delay .* -from \[get_ports {core_rst_n host_rst_n}\] -to \$$reset_synchronizers$$/d' \
+	-e '/^set_false_path -hold -from \[get_ports {core_rst_n host_rst_n}\]$$/d' \
+	-e '/^set_false_path -from \[get_cells u_core_reset.reset_second\*\] -to \$$released_units$$/d'
+SYNTH_SDC = $(if $(SYNTH_GATING),$(SYNTH_GATING_SDC),$(SDC_FUNC))
+SYNTH_MODE = $(if $(SYNTH_GATING),gating,$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt))
+
 $(BUILD)/$(REVISION)/1_synth.stamp: FORCE
 	$(if $(SYNTH_RELEASED),$(MAKE) --no-print-directory synth REVISION=$(SYNTH_RELEASED))
 	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
@@ -33,8 +46,11 @@ $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $(SYNTH_DIR)/rtl.f
 	$(if $(SYNTH_LIKE),cp $(SYNTH_LIKE) $(SYNTH_DIR)/released_choices.txt)
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SDC_FUNC) $(SYNTH_DIR) \
-		$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(if $(SYNTH_GATING),@mkdir -p $(dir $(SYNTH_GATING_SDC)); cp constraints/common.sdc $(dir $(SYNTH_GATING_SDC)); \
+		sed $(RESET_EXCEPTIONS) $(SDC_FUNC) > $(SYNTH_GATING_SDC); \
+		removed=$$(( $$(wc -l < $(SDC_FUNC)) - $$(wc -l < $(SYNTH_GATING_SDC)) )); \
+		echo "reset exceptions left out of the synthesis constraints: $$removed"; [ $$removed -eq 3 ])
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_MODE) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(if $(SYNTH_LIKE),@$(SYNTH_LIKE_CHECK) $(SYNTH_DIR)/synth.log)
 	cp $(SYNTH_DIR)/synth.v $@
