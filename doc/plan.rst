@@ -567,3 +567,82 @@ the quality field exact in every testbench run                the patched testbe
 setup and hold at the released limits in both modes, with     sign-off slack check, and the table in the run
 the slack before and after at both corners                    record
 ============================================================  ===================================================
+
+Power recovery
+--------------
+
+The production function is the final revision with ECO 1, and it drew 117.8 mW on the workload run in
+release 1.1. The low-power level, ``final_lp``, implements the same function again from synthesis, in the
+same outline with the same pins and LEF abstract, and must draw at most 106.0 mW on that run. Its RTL is
+final_eco1's with one power patch of its own (``lowpower/rtl.patch``, applied to a copy after ECO 1's
+patches), and it is tested with the ECO 1 testbench as released. The clocks, modes, constraints and every
+limit are those of release 1.1.
+
+The run record "Power analysis of final_eco1" breaks the 117.8 mW down. Flip-flops drew 60.8 mW and the
+clock tree 26.4 mW, most of it in cycles where the registers kept their value. The 4,096 visited flags
+alone drew 16.9 mW in their flops and 8.0 mW of clock tree, and changed in 0.04% of their clocks. Behind
+them came register banks that already have an enable in the RTL but sat on a running clock (configuration
+banks, push queue entries, engine read and unload registers, ingest and gearbox buffers, FIFO words) and
+the bucket heads. The SRAMs drew 16.0 mW on accesses that the engines need. Logic drew 14.6 mW.
+
+We take the measures in the order of those savings, each judged at placement or after the clock tree with
+the flow's power estimate on the workload activity (``make power_estimate``), before routing:
+
+====  ====================================  ============  ====================================================
+Step  Measure                               Expected      Effect on timing, area and scan
+====  ====================================  ============  ====================================================
+1     visited flags clocked in groups of    about 20 mW   128 clock gates. The gate enable is the write enable
+      eight words (32 registers), each                    and a 5-bit word compare, from the push and load
+      group behind its own clock gate (RTL                registers, with most of the period left. The gates'
+      patch)                                              test pin is ``scan_en``, and the flags stay on the
+                                                          chains.
+2     clock gates that synthesis infers on  about 15 mW   About 980 gates for 5,500 register bits, and the
+      register banks with an enable                       enable multiplexers go. The gate's enable must
+                                                          arrive a little earlier than the register's data, by
+                                                          the tree behind the gate, and is timed by sign-off's
+                                                          gating check. Synthesis ties the test pin low, and
+                                                          the scan swap joins it to ``scan_en``, so shift
+                                                          clocks every register.
+3     clock tree for power                  1 to 3 mW     Fewer tree buffers where the skew bound and the
+                                                          sign-off limits on clock slew and port skew allow.
+4     hold margin from the correlation of   under 0.2 mW  Fewer hold buffers, if sign-off reads hold as the
+      the flow's extraction with sign-                    flow does.
+      off's
+5     power-aware sizing on paths with      1 to 2 mW     Smaller cells off the critical paths, with setup
+      slack                                               held at the flow's margin.
+====  ====================================  ============  ====================================================
+
+Synthesis keeps the enable multiplexer of every register that a timing exception reaches, and the three
+reset exceptions of the functional constraints reach every register through its clear pin. With them it
+infers no gate at all. The low-power level's synthesis therefore reads the functional constraints with those
+three lines left out, and the layout and sign-off time the resets with the constraints as committed. The
+FIFO words keep their multiplexers, because the crossing bound from them to ``host_clk`` is an exception
+too.
+
+A clock gate on the kit's latch cell (``sg13g2_slgcp_1``) passes the clock while ``GATE`` or ``SCE`` is
+high. Every gate, in the RTL or from synthesis, has ``scan_en`` on ``SCE``. In shift every register is
+clocked, and in capture (``scan_en`` low) a gate follows its functional enable. The visited groups' gates
+also open while the engine's reset is low, as the engine's own gate does, so that a simulation that starts
+in reset clears the flags on the clock.
+
+Two savings from the analysis are not taken, because steps 1 and 2 leave the level far below the goal: a
+gate per FIFO word (about 3 mW, which needs an RTL change because the crossing exception keeps synthesis
+from gating them), and the link reads in slot S0 whose data a pending push replaces (about 1 mW).
+
+The level's own targets, beside the release 1.1 limits:
+
+============================================================  ===================================================
+Target                                                        Measured by
+============================================================  ===================================================
+at most 106.0 mW on the workload run                          sign-off power check (goal ``power_mw``)
+every register on a scan chain, no chain longer than the      ``make checks REVISION=final_lp`` (scan chain
+release's longest (2,259) by more than 5%, and a shift        domains and stitching, scan shift)
+through all eight chains of the routed netlist
+keep-out, pin sides, macro orientation, routing layers, and   ``make checks REVISION=final_lp`` (floorplan
+utilization beside the final revision's                       check)
+the routed netlist equal to the level's RTL                   ``make equiv REVISION=final_lp``
+LEF abstract equal to the four released ones, views and       ``make lef_compare``, ``make views_check`` and
+timing models as for the other levels                         ``make model_check``
+power with the stream idle between tiles, before and after    ``make power_estimate ACTIVITY=idle`` (the flow's
+                                                              estimate)
+============================================================  ===================================================

@@ -37,6 +37,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# Clock gates that synthesis added on register banks come with their test pin tied low. In shift every
+# gate must pass the clock, so that pin joins scan_en, as it does on the gates of the RTL.
+set joined 0
+foreach inst [$block getInsts] {
+    set test_pin [$inst findITerm SCE]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$test_pin getNet] eq $scan_enable} {
+        continue
+    }
+    set tie_net [$test_pin getNet]
+    set driver [expr {$tie_net eq "NULL" ? "NULL" : [$tie_net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+        error "clock gate [$inst getName] has its test pin on [expr {$tie_net eq "NULL" ? "no net" : [$tie_net getName]}], neither scan_en nor a tie-low cell"
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    if {[llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $tie_net
+    }
+    incr joined
+}
+puts "clock gates joined to scan_en: $joined"
+
 # Registers left without a scan input
 set plain 0
 foreach inst [$block getInsts] {

@@ -33,6 +33,11 @@ foreach engine {0 1 2 3} {
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Power recovery on paths with slack to spare, where a level asks for it
+if {$power_recovery_pct > 0} {
+    repair_timing -recover_power $power_recovery_pct
+}
+
 join_regions
 detailed_placement
 check_placement -verbose

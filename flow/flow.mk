@@ -5,7 +5,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 STAGE_DIR = $(BUILD)/$(REVISION)
 SDC_FUNC = constraints/puu_func.sdc
 SDC_FILES = constraints/common.sdc constraints/puu_func.sdc constraints/puu_shift.sdc
-FLOW_SHARED = flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
+# A level's own settings, where it has any, follow the shared ones. A trial names another file in
+# TRIAL_SETTINGS.
+LEVEL_SETTINGS = $(or $(TRIAL_SETTINGS),$(wildcard flow/level_$(REVISION).tcl))
+export LEVEL_SETTINGS
+FLOW_SHARED = flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS) $(LEVEL_SETTINGS)
 
 .PHONY: place route gds FORCE
 

@@ -101,6 +101,8 @@ set sram_clock_lift 3
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.08
+# Share of the paths with slack to spare that repair may resize for power after setup and hold (0: none)
+set power_recovery_pct 0
 # Registers of each engine's push decision, clocked two buffers late (about 0.2 ns at the slow corner)
 set skewed_registers {push_h0* push_v0* visited_h1* beat_visited*}
 set skew_buffer sg13g2_buf_2
@@ -118,3 +120,8 @@ set routing_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 set diode_cell sg13g2_antennanp
 # Decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of one level that differ from the above (flow/level_<level>.tcl), read last
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -1,14 +1,15 @@
-# Whole sign-off of both revisions and their ECO 1 levels, as a release
+# Whole sign-off of both revisions, their ECO 1 levels and the low-power level, as a release
 
 REVISIONS = base final
-LEVELS = $(foreach revision,$(REVISIONS),$(revision) $(revision)_eco1)
+LEVELS = $(foreach revision,$(REVISIONS),$(revision) $(revision)_eco1) final_lp
 SIGNOFF_CORES = 14
 SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 
 # Every step runs even when an earlier one failed, so that one run lists all the open work. A level that
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
 # any verdict was short of SIGNOFF PASS. The two revisions build side by side, eight threads each, each
-# followed by its ECO level on the layout just built. The sign-off runs follow one at a time with most of
+# followed by its ECO level on the layout just built. The low-power level follows base_eco1, since its
+# frozen check reads the base revision's routed layout. The sign-off runs follow one at a time with most of
 # the machine, since each takes much of its memory, and the project's own checks come last. Each step's
 # time goes to the log. A release run compares its figures with runs/signoff.csv and refuses to write
 # them, so the record comes from an earlier whole run with --record.
@@ -17,14 +18,19 @@ signoff:
 	stamp() { echo "$$(date -u +%H:%M:%S) $$*" | tee -a $(SIGNOFF_LOG); }; \
 	failed=""; \
 	stamp "layouts of $(REVISIONS), side by side"; \
-	rm -rf $(BUILD)/eco1; \
+	rm -rf $(BUILD)/eco1 $(BUILD)/lp; \
 	for revision in $(REVISIONS); do \
 		( $(MAKE) --no-print-directory clean REVISION=$$revision; \
 		  $(MAKE) --no-print-directory clean REVISION=$${revision}_eco1; \
 		  $(MAKE) --no-print-directory gds views REVISION=$$revision > $(BUILD)/signoff/build_$$revision.log 2>&1 \
 			|| touch $(BUILD)/signoff/build_$$revision.failed; \
 		  $(MAKE) --no-print-directory eco views REVISION=$${revision}_eco1 \
-			> $(BUILD)/signoff/build_$${revision}_eco1.log 2>&1 || touch $(BUILD)/signoff/build_$${revision}_eco1.failed ) & \
+			> $(BUILD)/signoff/build_$${revision}_eco1.log 2>&1 || touch $(BUILD)/signoff/build_$${revision}_eco1.failed; \
+		  if [ $$revision = base ]; then \
+			$(MAKE) --no-print-directory clean REVISION=final_lp; \
+			$(MAKE) --no-print-directory gds views REVISION=final_lp > $(BUILD)/signoff/build_final_lp.log 2>&1 \
+				|| touch $(BUILD)/signoff/build_final_lp.failed; \
+		  fi ) & \
 	done; \
 	wait; \
 	for revision in $(LEVELS); do \
