@@ -20,11 +20,11 @@ SCAN_CHAINS = $(BUILD)/$(REVISION)/scan_chains.txt
 GATE_SIM_FLAGS = --binary --timing --x-initial unique --x-assign unique -DFUNCTIONAL \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --build-jobs 8 -j 8
 
-.PHONY: checks checks_bad xcheck xcheck_bad floorplan_check floorplan_check_bad scan_check scan_check_bad
+.PHONY: checks checks_bad xcheck xcheck_bad xcheck_netlist xcheck_netlist_bad floorplan_check floorplan_check_bad scan_check scan_check_bad
 
-checks: xcheck floorplan_check scan_check
+checks: xcheck xcheck_netlist floorplan_check scan_check
 
-checks_bad: xcheck_bad floorplan_check_bad scan_check_bad
+checks_bad: xcheck_bad xcheck_netlist_bad floorplan_check_bad scan_check_bad
 
 # Four-state run of the RTL from an unknown start, as one shell command
 # $(1): folder, $(2): RTL folder
@@ -45,6 +45,33 @@ XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,$(if $(filter final_lp,$(REVISION)),
 
 xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied) $(if $(filter final_lp,$(REVISION)),$(BUILD)/lp/src/applied)
 	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
+
+# The same four-state run on the routed netlist, whose clock gates from synthesis have no reset term: every
+# register must still leave the reset known, through its clear alone
+XCHECK_NETLIST = $(BUILD)/$(REVISION)/6_final.v
+
+xcheck_netlist:
+	@dir=$(CHECKS_DIR)/xcheck_netlist/$(REVISION); mkdir -p $$dir; \
+	if [ ! -s $(XCHECK_NETLIST) ]; then echo "FAIL no routed netlist $(XCHECK_NETLIST)"; echo "0 passed, 1 failed"; exit 1; fi; \
+	for file in $(XCHECK_NETLIST) $(CHECK_MODELS) tests/xcheck/puu_xcheck.sv; do echo $$file; done > $$dir/files.f; \
+	status=0; $(SIMULATOR) -DFUNCTIONAL -f $$dir/files.f --top puu_xcheck --seed $(XCHECK_SEED) > $$dir/run.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) ' $$dir/run.log | head -20; \
+	tally=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$dir/run.log | tail -1); \
+	if [ -z "$$tally" ]; then tail -20 $$dir/run.log; echo "0 passed, 1 failed"; exit 1; fi; \
+	echo "$$tally"; exit $$status
+
+# Planted fault in a copy of the netlist: the m_axis_tvalid register's clear is tied off
+xcheck_netlist_bad:
+	@dir=$(CHECKS_DIR)/xcheck_netlist_bad/$(REVISION); rm -rf $$dir; mkdir -p $$dir; \
+	perl -0pe 's/(u_host_stream\.m_axis_tvalid\S*\s+\([^;]*?\.RESET_B\()[^)]*\)/$${1}1'"'"'b1)/ or die "fault not planted\n"' \
+		$(XCHECK_NETLIST) > $$dir/6_final.v || exit 1; \
+	if $(MAKE) --no-print-directory xcheck_netlist XCHECK_NETLIST=$$dir/6_final.v CHECKS_DIR=$$dir > $$dir/check.log 2>&1; then \
+		echo "selftest: 0 passed, 1 failed"; exit 1; \
+	elif grep -q '^FAIL m_axis_tvalid' $$dir/check.log; then \
+		echo "selftest: 1 passed, 0 failed"; \
+	else \
+		echo "selftest: 0 passed, 1 failed"; exit 1; \
+	fi
 
 # Planted fault: m_axis_tvalid loses its reset
 XCHECK_BAD = $(CHECKS_DIR)/xcheck_bad/$(REVISION)

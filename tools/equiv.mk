@@ -7,7 +7,7 @@ EQUIV_STAGES = 5_4_eco 5_3_route 5_2_fill 5_1_global_route 4_2_repair 4_1_cts 3_
 NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REVISION)/6_final.v $(EQUIV_STAGES:%=$(BUILD)/$(REVISION)/%.def)) \
 	$(BUILD)/$(REVISION)/1_synth.v)
 
-.PHONY: equiv equiv_bad
+.PHONY: equiv equiv_bad equiv_eco1
 
 # The netlist is read as it stands and is never a prerequisite, so that the check never starts the flow.
 equiv:
@@ -16,3 +16,8 @@ equiv:
 # Planted fault: one NAND of a copy becomes a NOR
 equiv_bad:
 	@BUILD=$(BUILD) tools/equiv.sh $(REVISION) $(NETLIST) plant
+
+# The low-power level's netlist against final_eco1's RTL, so that its power patch is shown to change no
+# function
+equiv_eco1:
+	@BUILD=$(BUILD) EQUIV_REFERENCE=final_eco1 tools/equiv.sh final_lp $(BUILD)/final_lp/6_final.v
