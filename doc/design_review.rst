@@ -257,3 +257,53 @@ specification and the plan alone, and the plan was then fixed.
      - minor
      - The target names both modes and the routed netlist of each ECO level.
      - sign-off slack in both modes
+
+Power recovery
+--------------
+
+The power plan (plan section "Power recovery", with the low-power level's RTL patch) was reviewed the same
+way, on the interface specification, the requirements and that section alone. The reviewer recomputed the
+savings (20 to 22 mW for the visited flags, against about 20 in the plan) and found no fault in the test
+enable, the resets, the gate enable timing, the grouping of the flags, scan or the crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The clock gates that synthesis infers have no reset term, unlike the visited groups' gates. A
+       simulation of the netlist that starts with the reset already low, and so sees no falling edge,
+       never clocks a closed bank, and a configuration bank would stay unknown after the release.
+     - moderate
+     - No change to the gates: in silicon and in a four-state or edge-driven simulation the clear acts
+       without a clock. The four-state reset run now runs on the routed netlist of every level too, from
+       an unknown start, and the integration notes say that a chip simulation must give the reset an
+       edge (from 1 or x to 0).
+     - ``make xcheck_netlist`` (4 of 4 on final_lp's routed netlist, and it fails on a copy whose
+       ``m_axis_tvalid`` register has its clear tied off), sign-off gatesim (22 of 22, from random starts
+       and all ones)
+   * - Equivalence with inferred gates is not defined, and nothing proves that the power patch keeps
+       final_eco1's function, since the routed netlist is compared only with the patched RTL.
+     - moderate
+     - The checks compare the netlist with gates against the RTL without them, each gate read as the
+       enable it replaces. A second proof takes final_eco1's RTL as the reference for final_lp's routed
+       netlist.
+     - sign-off equiv and rtl on final_lp, ``make equiv REVISION=final_lp``, ``make equiv_eco1``
+   * - Synthesis reads constraints that layout and sign-off do not use. Without the reset exceptions it
+       times the reset release to every clear as a core-clock path and the reset copy into the host
+       domain across the clocks, which can cost cells and steer sizing away from the real paths.
+     - moderate
+     - Kept, because with the exceptions synthesis gates nothing. The copy is made by removing exactly the
+       three named lines, and the build fails unless exactly three are gone. Synthesis reported the host
+       clock missed by 1.66 ns on the reset copy alone, and its netlist had 9,455 fewer cells than
+       final_eco1's. Layout and sign-off time with the committed constraints.
+     - synthesis log of final_lp, and sign-off slack of the routed level
+   * - One packed variable of the flags is written by 32 ``always_ff`` processes, one slice each, which
+       some tools reject.
+     - minor
+     - Each group keeps its flags in a variable of its own, and the read multiplexers take the groups'
+       variables.
+     - the ECO 1 testbench on the patched RTL, sign-off design and coverage
