@@ -7,7 +7,7 @@ EQUIV_STAGES = 5_4_eco 5_3_route 5_2_fill 5_1_global_route 4_2_repair 4_1_cts 3_
 NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REVISION)/6_final.v $(EQUIV_STAGES:%=$(BUILD)/$(REVISION)/%.def)) \
 	$(BUILD)/$(REVISION)/1_synth.v)
 
-.PHONY: equiv equiv_bad equiv_eco1
+.PHONY: equiv equiv_bad
 
 # The netlist is read as it stands and is never a prerequisite, so that the check never starts the flow.
 equiv:
@@ -17,7 +17,15 @@ equiv:
 equiv_bad:
 	@BUILD=$(BUILD) tools/equiv.sh $(REVISION) $(NETLIST) plant
 
-# The low-power level's netlist against final_eco1's RTL, so that its power patch is shown to change no
-# function
-equiv_eco1:
-	@BUILD=$(BUILD) EQUIV_REFERENCE=final_eco1 tools/equiv.sh final_lp $(BUILD)/final_lp/6_final.v
+# The low-power patch changes no function: its visited flags module, with the clock gates, against the
+# released one. The rest of the level's RTL is final_eco1's but for the scan_en connection of that module,
+# and make equiv REVISION=final_lp proves the routed netlist against the level's RTL. (The whole routed
+# netlist against final_eco1's RTL ended without an answer after 1,629 s: 9,349 registers had no partner.)
+.PHONY: equiv_patch equiv_patch_bad
+
+equiv_patch: $(BUILD)/lp/src/applied
+	@BUILD=$(BUILD) tools/equiv_patch.sh
+
+# Planted fault: a group's gate opens for the next group's words
+equiv_patch_bad: $(BUILD)/lp/src/applied
+	@BUILD=$(BUILD) tools/equiv_patch.sh plant

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Equivalence of one netlist of the flow with the RTL: tools/equiv.sh REVISION NETLIST [plant]
-# EQUIV_REFERENCE names another level whose RTL is the reference (the synthesis stages stay REVISION's).
 set -uo pipefail
 
 revision=$1
@@ -24,10 +23,6 @@ name=${name%.*}
 if [ -n "$plant" ]; then
     name=planted_$name
 fi
-reference=${EQUIV_REFERENCE:-$revision}
-if [ "$reference" != "$revision" ]; then
-    name=${name}_against_$reference
-fi
 work=$build/equiv/$revision/$name
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -47,8 +42,8 @@ libraries=(
     "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
     "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib")
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/puu_$reference.json'))['files']))") \
-    || fail "no file list for $reference"
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/puu_$revision.json'))['files']))") \
+    || fail "no file list for $revision"
 library_args=()
 for library in "${libraries[@]}"; do
     library_args+=(--lib "$library")
@@ -69,7 +64,7 @@ quoted=$(printf "'%s', " "${libraries[@]}")
 sed -e "s#@LIBRARIES@#${quoted%, }#" -e "s#@STAGES@#$stages#" tools/equiv_job.yaml > "$work/job.yaml"
 
 # Proof
-echo "proving $source against the RTL of $reference in $work"
+echo "proving $source against the RTL of $revision in $work"
 start=$(date +%s)
 status=0
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
@@ -79,7 +74,7 @@ grep -E 'Verdict:|diagnosis: suspect' "$work/run.log" | sed 's/^\[[^]]*\] \[[a-z
 # Only exit 0 is a proof. Exit 2 (no answer) can hide a real difference, so it fails like 1.
 if [ -z "$plant" ]; then
     [ $status -eq 0 ] || fail "exit $status, see $work/run.log"
-    echo "PASS equivalence $revision: $source against the RTL of $reference"
+    echo "PASS equivalence $revision: $source"
     echo "1 passed, 0 failed"
 elif [ $status -eq 1 ]; then
     echo "selftest: 1 passed, 0 failed"
