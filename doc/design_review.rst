@@ -289,9 +289,13 @@ enable, the resets, the gate enable timing, the grouping of the flags, scan or t
        final_eco1's function, since the routed netlist is compared only with the patched RTL.
      - moderate
      - The checks compare the netlist with gates against the RTL without them, each gate read as the
-       enable it replaces. A second proof takes final_eco1's RTL as the reference for final_lp's routed
-       netlist.
-     - sign-off equiv and rtl on final_lp, ``make equiv REVISION=final_lp``, ``make equiv_eco1``
+       enable it replaces. A proof of the whole routed netlist against final_eco1's RTL ended without an
+       answer (9,349 registers found no partner in 1,629 s), so the patch is proved on its own: the
+       patched visited-flags module, synthesized with its gates, against the released module after a
+       reset, with ``scan_en`` at 0. The rest of the RTL is final_eco1's but for that module's
+       ``scan_en`` connection.
+     - sign-off equiv and rtl on final_lp, ``make equiv REVISION=final_lp``, ``make equiv_patch`` (and
+       ``make equiv_patch_bad``, which fails when a group's gate opens for the next group's words)
    * - Synthesis reads constraints that layout and sign-off do not use. Without the reset exceptions it
        times the reset release to every clear as a core-clock path and the reset copy into the host
        domain across the clocks, which can cost cells and steer sizing away from the real paths.

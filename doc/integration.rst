@@ -254,6 +254,26 @@ one, and chain 7 is unchanged. The scan chain order is written with each ECO lev
 (``build/<level>/scan_chains.txt``), so the top's test program must take the ECO level's order, not release
 1.0's.
 
+Low-power level
+---------------
+
+``final_lp`` carries final_eco1's function (the final revision with ECO 1) at lower power, built again from
+synthesis in the same outline, with the same pins and the same LEF abstract, so that it replaces final_eco1
+at the top without a change there (``make views REVISION=final_lp`` gives the same file names). Its ports,
+formats and timing budgets are final_eco1's. Its routed netlist is proved equal to its RTL, and its RTL
+differs from final_eco1's in one module, which is proved equal to the released one (``make equiv_patch``). The README gives its power on the workload run beside final_eco1's.
+
+Inside, about 1,100 clock gates (``sg13g2_slgcp_1``) stop the clocks of register banks that hold their
+value: 128 on the engines' visited flags, from the RTL, and the rest added by synthesis on registers with a
+load enable. Every gate has ``scan_en`` on its test pin, so scan shift clocks every flop, and the chains
+hold the same flops as final_eco1's (2,258 or 2,259 on chains 0 to 6, 95 on chain 7), in the order that
+the level's own ``scan_chains.txt`` gives.
+
+The gates that synthesis added have no reset term, so a register behind a closed gate is cleared by its
+asynchronous clear alone. That is what silicon does, but a simulation of the netlist must then give each
+reset a falling edge (from 1 or x to 0). One that starts with a reset already low, in a simulator that sees
+no edge at time zero, leaves those registers at their start values until their gate opens.
+
 Limits of the release
 ---------------------
 

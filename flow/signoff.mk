@@ -63,5 +63,7 @@ signoff:
 	$(MAKE) --no-print-directory proofs >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed proofs"; \
 	stamp "make eco1_cases_check"; \
 	$(MAKE) --no-print-directory eco1_cases_check >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed eco1_cases_check"; \
+	stamp "make equiv_patch"; \
+	$(MAKE) --no-print-directory equiv_patch >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed equiv_patch"; \
 	if [ -n "$$failed" ]; then stamp "make signoff: failed:$$failed"; exit 1; fi; \
 	stamp "make signoff: every step passed"

@@ -63,3 +63,19 @@ puu_final_eco1,setup_slack_ns,0.100179
 puu_final_eco1,synth_cells,115217
 puu_final_eco1,timed_endpoints,82693
 puu_final_eco1,wire_length_um,7.10832e+06
+puu_final_lp,bench_cycles_per_tile,1282
+puu_final_lp,bench_steady_end_ns,144044
+puu_final_lp,bench_steady_start_ns,75704
+puu_final_lp,cell_area_um2,2.09098e+06
+puu_final_lp,core_area_um2,4.28854e+06
+puu_final_lp,die_area_um2,4.3296e+06
+puu_final_lp,excepted_endpoints,16109
+puu_final_lp,exceptions,14
+puu_final_lp,hold_slack_ns,0.108637
+puu_final_lp,max_delays_ns,6.666
+puu_final_lp,period_ns,6.666
+puu_final_lp,power_mw,72.0592
+puu_final_lp,setup_slack_ns,0.144279
+puu_final_lp,synth_cells,105762
+puu_final_lp,timed_endpoints,84909
+puu_final_lp,wire_length_um,6.68422e+06
