@@ -787,7 +787,7 @@ def main():
         group["q"].append(ratio)
         group["enable"].add("yes" if "$_DFFE_" in name else "no")
         gate = gate_of.get(name)
-        group["gates"].add(re.sub(r" \d$", "", unit_of_name(gate)) if gate else "none")
+        group["gates"].add(re.sub(r" \d$", "", unit_of_name(gate) or "synthesis") if gate else "none")
     rows = []
     for label, group in groups.items():
         busiest = max(group["q"])

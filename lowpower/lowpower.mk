@@ -40,3 +40,12 @@ test_lp: $(TB_LP_BUILD)/Vpuu_tb
 
 $(TB_LP_BUILD)/Vpuu_tb: $(LP_SRC)/applied
 	$(call eco1_build_bench,$(LP_SRC)/rtl,final,$(@D))
+
+# Picture of the level with its clock gates in red
+.PHONY: gates_picture
+
+gates_picture: $(BUILD)/final_lp/gates.png
+
+$(BUILD)/final_lp/gates.png: $(BUILD)/final_lp/6_final.def flow/gates_picture.py flow/eco_picture.py
+	python3 flow/gates_picture.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef

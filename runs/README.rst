@@ -342,3 +342,38 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in the kit's main deck (590 rules)
      - 101,839, 102,796, 112,976 and 115,217 synthesized; 121,510, 122,556, 135,178 and 136,464 routed
      - released placement on every level
+   * - `power_analysis <power_analysis.rst>`_
+     - d90c65e (release 1.1's sign-off run of final_eco1, read again)
+     - final_eco1
+     - power breakdown only: 117.8 mW, flops 60.8, clock tree 26.4, SRAMs 16.0, logic 14.6
+     - +0.100 (sign-off, slow corner)
+     - 0
+     - +0.128 (fast corner)
+     - incremental, 0
+     - 0 (router)
+     - 136,464 routed without fill
+     - released placement
+   * - `power_recovery <power_recovery.rst>`_, trials T0, T1, lp1, C1, P1, H1
+     - c6694b4 to 1081648 (scratch folders)
+     - final_lp
+     - final database of each trial; sign-off power alone: 117.2 (no measure), 95.5 (synthesis gates),
+       71.7 (and the visited groups), 71.4 (skew bound 0.40), 71.7 (power recovery), 71.8 (hold margin
+       0.02) mW
+     - flow +0.123, -0.711, +0.031, +0.104, +0.135; sign-off +0.154 (lp1), +0.160 (H1)
+     - 0
+     - flow +0.112 to +0.121; sign-off +0.120 (lp1), +0.066 (H1)
+     - 0
+     - 0 (router)
+     - 136,470, 129,958, 130,961, 131,990, 130,366 and 130,180 without fill
+     - 63.0% placed (lp1), floorplan check's measure
+   * - `power_recovery <power_recovery.rst>`_, whole run
+     - dbd6131
+     - final_lp
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks, 72.1 mW (goal 106.0)
+     - flow +0.037; +0.144 (sign-off, slow corner)
+     - 0
+     - +0.109 (fast corner)
+     - 0
+     - 0 (router), 0 in the kit's deck with its extra rules (density not checked)
+     - 105,762 synthesized, 130,681 placed by sign-off's count
+     - 63.0% placed, floorplan check's measure
