@@ -612,6 +612,11 @@ Step  Measure                               Expected      Effect on timing, area
       slack                                               held at the flow's margin.
 ====  ====================================  ============  ====================================================
 
+Steps 1 and 2 saved 23.8 and 21.7 mW, and the level signed off at 72.1 mW. Steps 3 to 5 saved 0.36, 0.27
+and 0.05 mW, less than two placements of the same netlist differ by, so they were not taken (run record
+"Power recovery: the low-power level final_lp"). The trials were judged on routed layouts with sign-off's
+power check, not at placement with the flow's estimate.
+
 Synthesis keeps the enable multiplexer of every register that a timing exception reaches, and the three
 reset exceptions of the functional constraints reach every register through its clear pin. With them it
 infers no gate at all. The low-power level's synthesis therefore reads the functional constraints with those
