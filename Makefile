@@ -25,6 +25,7 @@ include tests/tests.mk
 include tools/checks.mk
 include tools/equiv.mk
 include eco/eco.mk
+include flow/power.mk
 include lowpower/lowpower.mk
 
 clean:
