@@ -22,7 +22,8 @@ Measures and what each saved
 Each trial below is a layout of its own from synthesis to the final database, in a scratch folder, and
 each power figure is sign-off's power check alone (``--only power``) on that routed layout, at the
 typical corner on the workload's window. The flow's own estimate (``make power_estimate``) was not ready
-when the trials ran, so no trial was judged at placement or after the clock tree, as the plan asked. The
+when the trials ran, so no trial was judged at placement or after the clock tree, as the plan asked.
+The estimate was then run on the signed-off level (below). The
 trials that only changed layout settings were also compared at the clock tree stage by their cell
 counts and flow slack, which the run table gives.
 
@@ -221,6 +222,27 @@ configuration banks (586 registers, from 3.8 to 0.45 mW). The FIFO words are now
 holds while clocked (3.0 mW by the analysis's measure), because the crossing bound keeps synthesis from
 gating them.
 
+The flow's own estimate (``make power_estimate``, within 1.0% of sign-off on the released layouts) gives,
+at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity, stage (flow's estimate, mW)
+     - final_eco1
+     - final_lp
+   * - workload, after the clock tree (4_1_cts)
+     - not run (an ECO level has only its final files)
+     - 74.0 (clock 19.4, sequential 25.0, logic 13.7, SRAMs 16.0)
+   * - stream idle between tiles, final database (6_final)
+     - 84.5 (clock 21.2, sequential 47.3, logic 10.5, SRAMs 5.5)
+     - 49.3 (clock 15.2, sequential 19.0, logic 9.6, SRAMs 5.5)
+
+The estimate after the clock tree reads 2.7% above the level's sign-off figure, as the calibration's wire
+capacitance leads it to. With the stream idle between tiles (1,536 idle core cycles after each tile, a
+tile every 2,557 cycles) the level saves 35.2 mW, 42%, because the registers that hold while the engines
+wait are now gated too.
+
 Other checks of the level
 -------------------------
 
@@ -238,7 +260,7 @@ Not checked
 -----------
 
 * The trials were judged on routed layouts by sign-off's power check, not at placement or after the
-  clock tree with the flow's estimate.
+  clock tree with the flow's estimate, which was ready only after them.
 * The SRAMs' power is sign-off's. The analysis estimates that the power check undercounts them (38.5 mW
   from the Liberty's access energies against 16.0 mW). The level does not change the SRAMs' accesses, so
   the same estimate would put final_lp near 95 mW, still under the goal.
