@@ -366,6 +366,18 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router)
      - 136,470, 129,958, 130,961, 131,990, 130,366 and 130,180 without fill
      - 63.0% placed (lp1), floorplan check's measure
+   * - `power_recovery <power_recovery.rst>`_, T0 and T1 again to the clock tree
+     - 584612e (scratch folders, 4 layout threads)
+     - final_lp
+     - clock tree; the flow's power estimate at placement and after the clock tree: T0 99.1 and 120.0,
+       T1 80.4 and 98.0, final_lp 61.4 and 74.0 mW
+     - flow -1.062 (T0), -2.609 (T1) after the clock tree, before repair
+     - flow -248.7, -109.8
+     - not judged before repair
+     - not routed
+     - not routed
+     - 114,794 and 106,089 synthesized; 132,673 and 125,844 after the clock tree without fill
+     - 
    * - `power_recovery <power_recovery.rst>`_, whole run
      - dbd6131
      - final_lp

@@ -22,8 +22,9 @@ Measures and what each saved
 Each trial below is a layout of its own from synthesis to the final database, in a scratch folder, and
 each power figure is sign-off's power check alone (``--only power``) on that routed layout, at the
 typical corner on the workload's window. The flow's own estimate (``make power_estimate``) was not ready
-when the trials ran, so no trial was judged at placement or after the clock tree, as the plan asked.
-The estimate was then run on the signed-off level (below). The
+when the trials ran, so they were first judged on their routed layouts. The two measures that were taken
+were judged again afterwards at placement and after the clock tree with the flow's estimate (next
+section); the three settings trials were not. The
 trials that only changed layout settings were also compared at the clock tree stage by their cell
 counts and flow slack, which the run table gives.
 
@@ -100,6 +101,54 @@ sizing settings:
 T1 alone missed setup in the flow (-0.711 ns at its final database): without the patch the visited flags
 keep per-bit enables behind gates that synthesis did not add, and the engines' lookup paths were longer in
 that placement. It was only a step of the attribution, so it was not closed.
+
+The taken measures at placement and after the clock tree
+--------------------------------------------------------
+
+After the level was signed off, T0 and T1 were laid out again from synthesis to the clock tree (stage
+``4_1_cts``) in scratch folders on commit 584612e, with 4 layout threads in place of the trials' 8 (``make REVISION=final_lp
+DESIGN_JSON=designs/puu_final_eco1.json LAYOUT_THREADS=4``, the router's thread count 4, and an empty
+``SYNTH_GATING`` for T0), and
+the flow's estimate (``make power_estimate``, workload activity, typical corner, wires estimated from
+placement) was run on their placed and clock tree databases and on the signed-off level's own placed
+database (its clock tree figure is the one below). Every pin of every stage was annotated from the
+simulation's SAIF (100.00%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (flow's estimate, mW)
+     - placed (3_place)
+     - after the clock tree (4_1_cts)
+     - routed, sign-off's power check
+   * - T0, no measure
+     - 99.06 (clock 6.66, sequential 61.72)
+     - 120.03 (clock 28.59, sequential 60.76)
+     - 117.23
+   * - T1, synthesis gates
+     - 80.42 (clock 8.34, sequential 42.13)
+     - 98.01 (clock 26.45, sequential 41.57)
+     - 95.50
+   * - final_lp, and the visited groups
+     - 61.41 (clock 6.54, sequential 25.26)
+     - 74.0 (clock 19.4, sequential 25.0)
+     - 72.06
+   * - saved by the synthesis gates
+     - 18.64
+     - 22.03
+     - 21.73
+   * - saved by the visited groups
+     - 19.01
+     - 24.0
+     - 23.44 (lp2 against T1)
+
+Each measure saves within 2.5 mW of the same amount at every stage, so the order and size that the
+routed trials gave hold at placement and after the clock tree too. Before the clock tree the estimate has
+no tree buffers and puts every clock pin at the final tree's sink slew, so its clock figure is the sinks'
+alone, and the saving there is the registers' share only. The rebuilt T0 and T1 are not the routed
+trials' layouts (other thread count), and their flow slack after the clock tree, before repair, was -1.062
+and -2.609 ns (final_lp: -0.954 ns). The three settings trials (skew bound, power recovery, hold margin)
+act in the clock tree and repair stages and were not judged with the estimate.
 
 Before and after
 ----------------
@@ -259,8 +308,9 @@ to the base revision's, as are the other four.
 Not checked
 -----------
 
-* The trials were judged on routed layouts by sign-off's power check, not at placement or after the
-  clock tree with the flow's estimate, which was ready only after them.
+* The three settings trials (skew bound, power recovery, hold margin) were judged on routed layouts by
+  sign-off's power check only, not after the clock tree or repair with the flow's estimate. The two
+  measures that were taken were judged with it afterwards, on layouts built again to the clock tree.
 * The SRAMs' power is sign-off's. The analysis estimates that the power check undercounts them (38.5 mW
   from the Liberty's access energies against 16.0 mW). The level does not change the SRAMs' accesses, so
   the same estimate would put final_lp near 95 mW, still under the goal.
