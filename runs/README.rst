@@ -388,4 +388,18 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0
      - 0 (router), 0 in the kit's deck with its extra rules (density not checked)
      - 105,762 synthesized, 130,681 placed by sign-off's count
-     - 63.0% placed, floorplan check's measure
+     - 62.9% placed, floorplan check's measure
+   * - `release12 <release12.rst>`_
+     - 584612e (clean ``make signoff`` from a fresh clone, 195 minutes)
+     - all five
+     - sign-off runs with ``--release``: base SIGNOFF PASS, 30 checks; base_eco1, final, final_eco1 and
+       final_lp SIGNOFF PASS, 31 checks each; every own check passed
+     - base +0.157, base_eco1 +0.164, final +0.069, final_eco1 +0.100, final_lp +0.144 (sign-off, slow
+       corner)
+     - 0
+     - +0.123, +0.131, +0.128, +0.128, +0.109 (fast corner)
+     - 0 (ECO levels incremental)
+     - 0 (router), 0 in the kit's main deck (590 rules)
+     - 101,839, 102,796, 112,976, 115,217 and 105,762 synthesized; 121,510, 122,556, 135,178, 136,464 and
+       130,681 routed
+     - released placement on the four released levels; final_lp 62.9% placed

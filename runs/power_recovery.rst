@@ -296,7 +296,7 @@ Other checks of the level
 -------------------------
 
 ``make checks REVISION=final_lp`` passed: the four-state run on the RTL and on the routed netlist, the
-floorplan check (utilization 63.0% placed, beside the final revision's 63.9%, against 60 to 64%; keep-out,
+floorplan check (utilization 62.9% placed, beside the final revision's 63.9%, against 60 to 64%; keep-out,
 pin sides, macro rows and routing layers on the routed layout) and the scan shift through all eight
 chains of the routed netlist (2,258 or 2,259 flops on chains 0 to 6, 95 on chain 7, the same as
 final_eco1's and 0.3% over release 1.0's longest). ``make equiv REVISION=final_lp`` proved the routed
@@ -314,4 +314,6 @@ Not checked
 * The SRAMs' power is sign-off's. The analysis estimates that the power check undercounts them (38.5 mW
   from the Liberty's access energies against 16.0 mW). The level does not change the SRAMs' accesses, so
   the same estimate would put final_lp near 95 mW, still under the goal.
-* No clean ``make signoff`` of all five levels was run, so release 1.2 is not made.
+
+The clean ``make signoff`` of all five levels is the run record "Release 1.2: clean make signoff of
+five levels" (commit 584612e, SIGNOFF PASS on every level).
