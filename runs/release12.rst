@@ -166,4 +166,5 @@ Not run in the release
 
 * The kit's extra DRC rules and the density rules (see above).
 * Flat timing of the block inside a chip top.
-* CI, which is a separate run (README, Status).
+* CI, which is a separate run: 48 of 48 steps in 3,223 s on a fresh clone of commit aca32ce (README,
+  Status).
