@@ -651,3 +651,146 @@ timing models as for the other levels                         ``make model_check
 power with the stream idle between tiles, before and after    ``make power_estimate ACTIVITY=idle`` (the flow's
                                                               estimate)
 ============================================================  ===================================================
+
+Spare cells
+-----------
+
+Every level so far was built without spare cells, so ECO 1 changed every mask, base layers included. The
+spare-cell level, ``final_spare``, is the low-power level with a planned population of unused cells
+added, so that a later fix of tens of gates, flip-flops included, can be made by changing metal and via
+layers alone. Its function, RTL, testbench, constraints, limits and layout settings are final_lp's, and it
+is laid out from final_lp's synthesized netlist. It is the database whose base layers would go to the
+foundry. The released levels, final_lp among them, stay as released.
+
+Cluster mix
+~~~~~~~~~~~
+
+The spares come in clusters. The mix follows the cell kinds that the synthesized netlists use most. In
+final_lp's netlist the leading kinds are ``a22oi`` (16,777), flip-flops (15,906), inverters (14,868),
+``nand2`` (9,596), ``nor2`` (8,905), ``a21oi`` (6,744), ``o21ai`` (6,312), buffers (4,449), ``xnor2``
+(4,093) and ``xor2`` (2,785). ECO 1's patched netlists rank them almost the same way (final_eco1: ``a22oi``
+20,432, inverters 19,781, flip-flops 15,906, ``nand2`` 11,099, ``nor2`` 8,266, ``o21ai`` 8,083; base_eco1
+alike). A fix is built from small gates, so every spare is the smallest size but the buffer.
+
+==========================  ===================  =====  ======  ================================================
+Kind                        Cell                 Count  Inputs  Use in a fix
+==========================  ===================  =====  ======  ================================================
+inverter                    ``sg13g2_inv_1``     2      1       inversions, and a pair as a delay or a repeater
+2-input NAND                ``sg13g2_nand2_1``   1      2       any two-input function with the inverters
+2-input NOR                 ``sg13g2_nor2_1``    1      2
+AND-OR-invert               ``sg13g2_a21oi_1``   1      3       enable and select terms, as in the read muxes
+OR-AND-invert               ``sg13g2_o21ai_1``   1      3
+XNOR                        ``sg13g2_xnor2_1``   1      2       compares and parity
+2-input multiplexer         ``sg13g2_mux2_1``    1      3       a changed select without rebuilding it
+buffer for a long wire      ``sg13g2_buf_4``     1      1       up to about 1 mm at the slow corner
+flip-flop, async clear      ``sg13g2_dfrbpq_1``  0, 1   3       a new register, the design's own register type
+                                                                before the scan swap
+tie-low                     ``sg13g2_tielo``     3      --      holds the spares' inputs
+==========================  ===================  =====  ======  ================================================
+
+We leave out ``a22oi`` although it is the most used cell, because a fix that needs one can make it from
+``a21oi`` and ``nand2``, and its four inputs would cost a fourth tie cell in every cluster that holds a
+flip-flop. A cluster has 90.7 um2 of logic spares, 49.0 um2 more with its flip-flop, and 21.8 um2 of ties.
+
+Distances
+~~~~~~~~~
+
+A fix that takes a spare gate into an existing path lengthens that path's wire by up to twice the
+distance to the spare, out and back. At the slow corner the signal wire carries 0.19 fF/um, so a spare
+150 um away adds about 300 um and 60 fF. A ``nand2_1`` driving 60 fF from a 0.17 ns input slew takes
+about 0.40 ns at the slow corner, against about 0.15 ns next to its load, and the wire's own delay is
+under 0.02 ns. A fix through one such gate therefore costs about 0.4 ns, 6% of the 6.666 ns period, which
+most paths that a small fix touches can give. We set the limit for logic spares at 150 um. A spare
+flip-flop starts and ends new paths, each with the whole period, so its limit is 250 um, where its D
+and Q wires of up to 500 um cost about 0.5 ns from an x1 driver and its clock comes from a leaf beside
+the flop itself.
+
+Distance is measured as the Manhattan distance between cell centres on the routed DEF, from every
+functional standard cell (fill, tap, antenna diode, tie and spare cells excepted) to the nearest spare of
+each kind. Routed wires run in x and y, so this is the shortest wire the fix can have.
+
+Count and distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed after global placement and resizing, from the functional cells' positions, so
+they sit where the logic is. The placement is cut into 10 um bins weighted by their cell count, and a
+greedy cover picks cluster sites, each at the centre of the cells of a 20 um bin, until every bin lies
+within 135 um of a site. The 15 um below the limit is left for legalization, which moves a cluster's
+cells a few micrometres, and for the clock tree and repair cells that come later. The same cover at 225 um,
+over the chosen sites, picks the clusters that also get a flip-flop. Each placement region then gets at
+least one cluster for every 800 of its functional cells, so dense regions such as the bands and the front
+end hold clusters in proportion to their logic, and the extra sites go to the region's densest bins.
+
+On final_lp's placement the cover gives about 185 clusters, about 77 of them with a flip-flop:
+
+============================================  ======================================================
+Item                                          Estimate
+============================================  ======================================================
+spares                                        about 185 x 9 + 77 = 1,740, 1.3% of final_lp's 130,681
+                                              placed cells
+tie cells                                     about 555
+area                                          about 185 x 112.5 + 77 x 49.0 = 24,600 um2
+utilization by the floorplan check            final_lp's 62.9% plus 0.8 points, about 63.7% (the
+                                              check allows 60 to 64%)
+============================================  ======================================================
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied low by one of its cluster's three ``sg13g2_tielo`` cells, at most seven inputs
+to a tie, inside Liberty's fanout limit of 8. Freeing an input for a fix then means cutting one branch of
+a short tie net, in metal. Outputs are left open. A spare flip-flop has its D, clock and clear tied low.
+Held in reset its output is a known 0, and with its clock tied it is no load on the clock tree and draws
+no clock power. About 77 flops on the tree would add 77 sinks and some ten leaf buffers for registers that
+do nothing. The price is paid when a flop is taken into use: its clock pin is cut from the tie and joined
+to a ``core_clk`` leaf net within 250 um that drives fewer than eight pins, so the flop sits as deep in the
+tree as that leaf's registers and its skew is theirs, and its clear goes to the reset net of the unit that
+it joins.
+
+Spares stay out of the flow's later steps:
+
+* timing repair, resizing and buffering: every spare and tie cell, and every tie net, is marked
+  ``dont_touch``, so repair neither sizes, buffers nor removes them;
+* the clock tree: no spare clock pin is on a clock net;
+* scan: the spares are added after the chains are stitched, and ``sg13g2_dfrbpq_1`` has no scan pins, so
+  no spare joins a chain. A flip-flop taken into use later joins none either, and the change's record must
+  say that its register is not scanned.
+
+The cells are named ``spare_<cluster>_<kind>`` and the ties ``spare_<cluster>_tie<n>``, with their nets,
+so that a change and the checks find them by name.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares may touch the wires and vias of Metal1 to Metal5 (Via1 to Via4), and
+nothing below. Every cell, fill cell and tap stays where it is with its orientation, and TopMetal1 with the
+power grid stays as it is. Sign-off's frozen check with ``base_layers`` against the level's routed DEF
+holds that. A change is written as a stage on a copy of the routed database: connect the spares, remove the
+wiring of each touched net, and route those nets again incrementally. Antenna repair may not add diodes
+there, since a diode is a cell.
+
+Expected effect
+~~~~~~~~~~~~~~~
+
+Timing should not move beyond the spread of a placement, since no spare is on a path and legalization moves
+neighbouring cells by a few micrometres. The spares' leakage at the typical corner is about 0.3 uW, too
+small to show in the power figure. Utilization rises by about 0.8 points. The tie nets are a few
+micrometres long, about 555 of them against some 130,000 signal nets, so routing should not change.
+
+The level's own targets, beside final_lp's:
+
+============================================================  ===================================================
+Target                                                        Measured by
+============================================================  ===================================================
+every functional standard cell within 150 um of a spare of    ``make spares_check`` (part of ``make checks``),
+each logic kind and within 250 um of a spare flip-flop,       which also lists the spares by kind and region and
+every spare input tied, no spare output on a net, no spare    fails on a missing kind
+on a functional net
+utilization within the floorplan check's 60 to 64%            ``make checks REVISION=final_spare`` (floorplan
+                                                              check)
+SIGNOFF PASS with final_lp's limits, setup and hold in both   sign-off, whole run
+modes at both corners
+LEF abstract equal to the released ones                       ``make lef_compare``
+a metal-only change on a copy of the routed database keeps    sign-off frozen check with ``base_layers``, pins
+the base layers, pins and outline                             and outline, in a scratch configuration
+============================================================  ===================================================
