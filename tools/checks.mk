@@ -22,9 +22,10 @@ GATE_SIM_FLAGS = --binary --timing --x-initial unique --x-assign unique -DFUNCTI
 
 .PHONY: checks checks_bad xcheck xcheck_bad xcheck_netlist xcheck_netlist_bad floorplan_check floorplan_check_bad scan_check scan_check_bad
 
-checks: xcheck xcheck_netlist floorplan_check scan_check
+checks: xcheck xcheck_netlist floorplan_check scan_check $(if $(filter final_spare,$(REVISION)),spares_check)
 
-checks_bad: xcheck_bad xcheck_netlist_bad floorplan_check_bad scan_check_bad
+checks_bad: xcheck_bad xcheck_netlist_bad floorplan_check_bad scan_check_bad \
+	$(if $(filter final_spare,$(REVISION)),spares_check_bad)
 
 # Four-state run of the RTL from an unknown start, as one shell command
 # $(1): folder, $(2): RTL folder
@@ -40,10 +41,11 @@ if [ -z "$$tally" ]; then tail -20 $(1)/run.log; echo "0 passed, 1 failed"; exit
 echo "$$tally"; exit $$status
 endef
 
-# An ECO level runs its patched copy of the RTL, and the low-power level its own
-XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,$(if $(filter final_lp,$(REVISION)),$(BUILD)/lp/src/rtl,rtl))
+# An ECO level runs its patched copy of the RTL, and the low-power and spare-cell levels theirs
+LP_LEVEL = $(filter final_lp final_spare,$(REVISION))
+XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,$(if $(LP_LEVEL),$(BUILD)/lp/src/rtl,rtl))
 
-xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied) $(if $(filter final_lp,$(REVISION)),$(BUILD)/lp/src/applied)
+xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied) $(if $(LP_LEVEL),$(BUILD)/lp/src/applied)
 	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
 
 # The same four-state run on the routed netlist, whose clock gates from synthesis have no reset term: every

@@ -38,6 +38,21 @@ RESET_EXCEPTIONS = -e '/^set_max_delay .* -from \[get_ports {core_rst_n host_rst
 SYNTH_SDC = $(if $(SYNTH_GATING),$(SYNTH_GATING_SDC),$(SDC_FUNC))
 SYNTH_MODE = $(if $(SYNTH_GATING),gating,$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt))
 
+# The spare-cell level (final_spare) is laid out from the low-power level's netlist as it stands. Its
+# synthesis folder is a copy of that level's, whose stages the equivalence proof reads.
+SYNTH_COPY_OF = $(if $(filter final_spare,$(REVISION)),final_lp)
+
+ifneq ($(SYNTH_COPY_OF),)
+$(BUILD)/$(REVISION)/1_synth.stamp: FORCE
+	$(MAKE) --no-print-directory synth REVISION=$(SYNTH_COPY_OF)
+	$(call content_stamp,$(BUILD)/$(SYNTH_COPY_OF)/1_synth.v)
+
+$(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
+	rm -rf $(SYNTH_DIR)
+	cp -r $(BUILD)/$(SYNTH_COPY_OF)/synth $(SYNTH_DIR)
+	cp $(BUILD)/$(SYNTH_COPY_OF)/1_synth.v $@
+	@cat $(SYNTH_DIR)/synth_count.txt
+else
 $(BUILD)/$(REVISION)/1_synth.stamp: FORCE
 	$(if $(SYNTH_RELEASED),$(MAKE) --no-print-directory synth REVISION=$(SYNTH_RELEASED))
 	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
@@ -55,6 +70,7 @@ $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
 	$(if $(SYNTH_LIKE),@$(SYNTH_LIKE_CHECK) $(SYNTH_DIR)/synth.log)
 	cp $(SYNTH_DIR)/synth.v $@
 	@cat $(SYNTH_DIR)/synth_count.txt
+endif
 
 # Cells and area by unit, from a second build with the units kept apart
 synth_units: $(BUILD)/$(REVISION)/1_synth.stamp
