@@ -27,6 +27,7 @@ include tools/equiv.mk
 include eco/eco.mk
 include flow/power.mk
 include lowpower/lowpower.mk
+include flow/metal_eco.mk
 
 clean:
 	rm -rf $(BUILD)/$(REVISION)

@@ -311,3 +311,74 @@ enable, the resets, the gate enable timing, the grouping of the flags, scan or t
      - Each group keeps its flags in a variable of its own, and the read multiplexers take the groups'
        variables.
      - the ECO 1 testbench on the patched RTL, sign-off design and coverage
+
+Spare cells
+-----------
+
+The spare plan (plan section "Spare cells") was reviewed the same way, on the requirements and that
+section alone. The reviewer recomputed the cluster areas, the count, the utilization, the tie fanout and
+the leakage and found them as stated, and worked the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 31 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The cover stopped when every 10 um bin was within 135 um of a site, but a cell in a bin's corner is
+       10 um further out and a spare at the far end of a 30 um cluster row 13 um more, so 135 + 10 + 13 =
+       158 um before legalization, over the 150 um limit. The flip-flop reached 249.9 um of 250.
+     - serious
+     - The cover checks every cell's own distance after the binned pass, the bins are 5 um, a cluster is
+       placed in three rows of 16 um centred on its site (at most about 14 um from it), and the radii are
+       130 and 225 um.
+     - ``make spares_check`` on the routed DEF (largest distance of each kind)
+   * - A spare flip-flop taken into use has no scan pins, so every register that a change adds is outside
+       the full scan of eight chains.
+     - serious
+     - Kept. A scan spare would need a chain cut and stitched again in metal, which changes the released
+       chains' order and length that the production test reads. The register taken into use is listed in
+       the change's record as not scanned, and the chain and shift checks count only scan flops.
+     - ``make checks REVISION=final_spare`` (scan chain domains, stitching and shift), the rehearsal's record
+   * - The plan gave 0.4 ns for a spare 150 um away. The slow-corner tables give 0.55 to 0.62 ns for
+       ``nand2_1``, 0.73 ns for ``a21oi_1`` and 0.81 ns for ``o21ai_1``, counting the driver's longer wire
+       and the slower edge at the load.
+     - moderate
+     - The plan gives the cost by kind and sets the limit as the distance that a path with a tenth of the
+       period to spare can take. A fix beyond about 100 um drives its wire through ``buf_4`` or an inverter
+       pair, and every change is timed.
+     - sign-off slack on the rehearsal, run record "Spare cells: the level final_spare"
+   * - A spare flip-flop joined to any leaf within 250 um could sit below another engine's clock gate and
+       miss updates. A 250 um branch moves the leaf's registers by 10 to 21 ps at the fast corner, and a
+       reset net with eight pins would get a ninth.
+     - moderate
+     - The leaf must be of the flop's own clock domain and below the same clock gate as the registers it
+       works with, drive at most seven pins, and the branch stays near 50 um. Any net that a change loads
+       must stay within eight pins, else a spare buffer splits it. Hold is timed on every change.
+     - the rehearsal (sign-off slack, electrical and equivalence)
+   * - The kit allows 200 times the gate area of metal on an unprotected gate, about 109 um on a
+       ``dfrbpq_1`` D pin, while a change may not add a diode cell. A long branch of a fix had no remedy.
+     - moderate
+     - Each cluster holds a spare ``sg13g2_antennanp`` on a tie net, which a change moves onto a net that
+       breaks the rule.
+     - ``make spares_check`` (the diode is a spare kind), sign-off antenna on the rehearsal
+   * - Rerouting on a database with metal fill would cross the fill, and the frozen check with
+       ``base_layers`` compares cells, not the power grid on TopMetal1.
+     - moderate
+     - The layout has no metal fill (density is not checked, as the README says), so a change meets none.
+       The rehearsal's frozen check also keeps TopMetal1 and TopVia1.
+     - the rehearsal's frozen check
+   * - The netlist holds some 90 registers that the RTL lacks, and the plan did not say how equivalence
+       and the constraint checks treat them.
+     - moderate
+     - Their clock, clear and D are constant and their outputs unread. The plan says so, and sign-off's
+       equiv and rtl compare the level with them in place.
+     - sign-off equiv, rtl and structure on final_spare, ``make equiv REVISION=final_spare``
+   * - About 2.6 spares of each logic kind lie within 150 um of a cell and about 3 flip-flops within
+       250 um, so a fix of a 16-bit register and compare in one place cannot be built from spares.
+     - moderate
+     - The plan states this capacity and says that such a fix is a base-layer change. Utilization leaves
+       no room for more.
+     - the counts in ``make spares_check``

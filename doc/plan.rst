@@ -672,80 +672,92 @@ final_lp's netlist the leading kinds are ``a22oi`` (16,777), flip-flops (15,906)
 20,432, inverters 19,781, flip-flops 15,906, ``nand2`` 11,099, ``nor2`` 8,266, ``o21ai`` 8,083; base_eco1
 alike). A fix is built from small gates, so every spare is the smallest size but the buffer.
 
-==========================  ===================  =====  ======  ================================================
-Kind                        Cell                 Count  Inputs  Use in a fix
-==========================  ===================  =====  ======  ================================================
-inverter                    ``sg13g2_inv_1``     2      1       inversions, and a pair as a delay or a repeater
-2-input NAND                ``sg13g2_nand2_1``   1      2       any two-input function with the inverters
-2-input NOR                 ``sg13g2_nor2_1``    1      2
-AND-OR-invert               ``sg13g2_a21oi_1``   1      3       enable and select terms, as in the read muxes
-OR-AND-invert               ``sg13g2_o21ai_1``   1      3
-XNOR                        ``sg13g2_xnor2_1``   1      2       compares and parity
-2-input multiplexer         ``sg13g2_mux2_1``    1      3       a changed select without rebuilding it
-buffer for a long wire      ``sg13g2_buf_4``     1      1       up to about 1 mm at the slow corner
-flip-flop, async clear      ``sg13g2_dfrbpq_1``  0, 1   3       a new register, the design's own register type
-                                                                before the scan swap
-tie-low                     ``sg13g2_tielo``     3      --      holds the spares' inputs
-==========================  ===================  =====  ======  ================================================
+==========================  ====================  =====  ======  ===============================================
+Kind                        Cell                  Count  Inputs  Use in a fix
+==========================  ====================  =====  ======  ===============================================
+inverter                    ``sg13g2_inv_1``      2      1       inversions, and a pair as a delay or a repeater
+2-input NAND                ``sg13g2_nand2_1``    1      2       any two-input function with the inverters
+2-input NOR                 ``sg13g2_nor2_1``     1      2
+AND-OR-invert               ``sg13g2_a21oi_1``    1      3       enable and select terms, as in the read muxes
+OR-AND-invert               ``sg13g2_o21ai_1``    1      3
+XNOR                        ``sg13g2_xnor2_1``    1      2       compares and parity
+2-input multiplexer         ``sg13g2_mux2_1``     1      3       a changed select without rebuilding it
+buffer for a long wire      ``sg13g2_buf_4``      1      1       up to about 1 mm at the slow corner
+antenna diode               ``sg13g2_antennanp``  1      1       a long wire of the fix that breaks an antenna
+                                                                 rule, since a change may add no diode cell
+flip-flop, async clear      ``sg13g2_dfrbpq_1``   0, 1   3       a new register, the design's own register type
+                                                                 before the scan swap
+tie-low                     ``sg13g2_tielo``      3      --      holds the spares' inputs
+==========================  ====================  =====  ======  ===============================================
 
 We leave out ``a22oi`` although it is the most used cell, because a fix that needs one can make it from
-``a21oi`` and ``nand2``, and its four inputs would cost a fourth tie cell in every cluster that holds a
-flip-flop. A cluster has 90.7 um2 of logic spares, 49.0 um2 more with its flip-flop, and 21.8 um2 of ties.
+``a21oi`` and ``nand2``, and its four inputs would need a fourth tie cell in every cluster that holds a
+flip-flop. A cluster has 96.1 um2 of logic spares and diode, 49.0 um2 more with its flip-flop, and
+21.8 um2 of ties.
 
 Distances
 ~~~~~~~~~
 
 A fix that takes a spare gate into an existing path lengthens that path's wire by up to twice the
-distance to the spare, out and back. At the slow corner the signal wire carries 0.19 fF/um, so a spare
-150 um away adds about 300 um and 60 fF. A ``nand2_1`` driving 60 fF from a 0.17 ns input slew takes
-about 0.40 ns at the slow corner, against about 0.15 ns next to its load, and the wire's own delay is
-under 0.02 ns. A fix through one such gate therefore costs about 0.4 ns, 6% of the 6.666 ns period, which
-most paths that a small fix touches can give. We set the limit for logic spares at 150 um. A spare
-flip-flop starts and ends new paths, each with the whole period, so its limit is 250 um, where its D
-and Q wires of up to 500 um cost about 0.5 ns from an x1 driver and its clock comes from a leaf beside
-the flop itself.
+distance to the spare, out and back. The signal wire carries 0.173 fF/um, and the flow and sign-off take
+the slow corner at 1.12 times the extracted capacitance, so a spare 150 um away adds about 300 um and
+60 fF at the slow corner. Put between an x1 driver and its load, a spare at that distance adds 0.55 to
+0.6 ns as a ``nand2_1``, 0.73 ns as an ``a21oi_1`` and 0.81 ns as an ``o21ai_1``, counting the driver's
+longer wire and the slower edge at the load. That is 8 to 12% of the 6.666 ns period. We set the limit
+for logic spares at 150 um, the farthest that a path with about a tenth of the period to spare can take.
+Beyond about 100 um a fix should drive its long wire through the cluster's ``buf_4`` or an inverter pair,
+and every change is timed before it is taken. A spare flip-flop starts and ends new paths, each with the
+whole period, so its limit is 250 um, where its D and Q wires of up to 500 um cost about 0.5 ns from an
+x1 driver.
 
 Distance is measured as the Manhattan distance between cell centres on the routed DEF, from every
-functional standard cell (fill, tap, antenna diode, tie and spare cells excepted) to the nearest spare of
-each kind. Routed wires run in x and y, so this is the shortest wire the fix can have.
+functional standard cell (fill, antenna diode, tie and spare cells excepted) to the nearest spare of each
+kind. Routed wires run in x and y, so this is the shortest wire the fix can have.
 
 Count and distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clusters are placed after global placement and resizing, from the functional cells' positions, so
-they sit where the logic is. The placement is cut into 10 um bins weighted by their cell count, and a
+they sit where the logic is. The placement is cut into 5 um bins weighted by their cell count, and a
 greedy cover picks cluster sites, each at the centre of the cells of a 20 um bin, until every bin lies
-within 135 um of a site. The 15 um below the limit is left for legalization, which moves a cluster's
-cells a few micrometres, and for the clock tree and repair cells that come later. The same cover at 225 um,
-over the chosen sites, picks the clusters that also get a flip-flop. Each placement region then gets at
+within 130 um of a site, and then checks every cell's own distance. A cluster's cells are placed in three
+rows of about 16 um centred on its site, so a spare lies up to about 14 um from it, and legalization
+moves it a few micrometres more, which leaves the spares within about 150 um. A cluster adds 120 to
+170 um2 to the 400 um2 of a 20 um bin, and our first layout with sites in the fullest bins pushed the
+engines' densest logic apart. The cover therefore counts a bin whose cells take more than 55% of its area
+at three quarters of its gain, so most clusters go where there is room. Each placement region then gets at
 least one cluster for every 800 of its functional cells, so dense regions such as the bands and the front
-end hold clusters in proportion to their logic, and the extra sites go to the region's densest bins.
+end hold clusters in proportion to their logic. The same cover at 225 um, over the chosen sites, picks the
+clusters that also get a flip-flop.
 
-On final_lp's placement the cover gives about 185 clusters, about 77 of them with a flip-flop:
+The result on the level's placement is given in the run record "Spare cells: the level final_spare". At
+about 210 clusters and 90 flip-flops it is roughly 2,200 spares with the diodes, 1.7% of the level's
+placed cells, 630 tie cells, and 30,000 um2, which puts the floorplan check's utilization at about 63.9%
+against final_lp's 62.9% (the check allows 60 to 64%). That leaves room for little more, so the mix was
+kept to the kinds above.
 
-============================================  ======================================================
-Item                                          Estimate
-============================================  ======================================================
-spares                                        about 185 x 9 + 77 = 1,740, 1.3% of final_lp's 130,681
-                                              placed cells
-tie cells                                     about 555
-area                                          about 185 x 112.5 + 77 x 49.0 = 24,600 um2
-utilization by the floorplan check            final_lp's 62.9% plus 0.8 points, about 63.7% (the
-                                              check allows 60 to 64%)
-============================================  ======================================================
+Any cell has about two or three spares of each logic kind within 150 um and three or four flip-flops
+within 250 um. A fix of a few tens of gates spread over a unit fits, and a fix that needs, for example,
+sixteen new registers in one place does not, and is a base-layer change.
 
 Connections
 ~~~~~~~~~~~
 
-Every spare input is tied low by one of its cluster's three ``sg13g2_tielo`` cells, at most seven inputs
-to a tie, inside Liberty's fanout limit of 8. Freeing an input for a fix then means cutting one branch of
-a short tie net, in metal. Outputs are left open. A spare flip-flop has its D, clock and clear tied low.
-Held in reset its output is a known 0, and with its clock tied it is no load on the clock tree and draws
-no clock power. About 77 flops on the tree would add 77 sinks and some ten leaf buffers for registers that
-do nothing. The price is paid when a flop is taken into use: its clock pin is cut from the tie and joined
-to a ``core_clk`` leaf net within 250 um that drives fewer than eight pins, so the flop sits as deep in the
-tree as that leaf's registers and its skew is theirs, and its clear goes to the reset net of the unit that
-it joins.
+Every spare input is tied low by one of its cluster's three ``sg13g2_tielo`` cells, at most eight inputs
+to a tie, within Liberty's fanout limit of 8. Freeing an input for a fix then means cutting one branch of
+a short tie net, in metal. Outputs are left open, and the diode's pin sits on a tie net until a change
+moves it. A spare flip-flop has its D, clock and clear tied low. Held in reset its output is a known 0,
+and with its clock tied it is no load on the clock tree and draws no clock power. About 90 flops on the
+tree would add 90 sinks and a dozen leaf buffers for registers that do nothing.
+
+The price is paid when a flop is taken into use. Its clock pin is cut from the tie and joined to a leaf
+net of its own clock domain (``core_clk`` or ``host_clk``) below the same clock gate as the registers it
+works with, one that drives at most seven pins, so that the leaf stays within the fanout limit. The
+branch should stay short, about 50 um, because a 250 um branch adds about 40 fF to the leaf, which moves
+its registers' clock by 10 to 20 ps at the fast corner and the new flop's by a further 13 ps. Hold is
+timed on every change. The clear goes to the reset net of the unit the flop joins, and any net that a
+change loads, resets included, must then still drive at most eight pins. A spare buffer splits a net
+that would not.
 
 Spares stay out of the flow's later steps:
 
@@ -753,8 +765,8 @@ Spares stay out of the flow's later steps:
   ``dont_touch``, so repair neither sizes, buffers nor removes them;
 * the clock tree: no spare clock pin is on a clock net;
 * scan: the spares are added after the chains are stitched, and ``sg13g2_dfrbpq_1`` has no scan pins, so
-  no spare joins a chain. A flip-flop taken into use later joins none either, and the change's record must
-  say that its register is not scanned.
+  no spare joins a chain. A flip-flop taken into use later joins none either. Its register is then outside
+  the full scan of the production test, and the change's record must list it.
 
 The cells are named ``spare_<cluster>_<kind>`` and the ties ``spare_<cluster>_tie<n>``, with their nets,
 so that a change and the checks find them by name.
@@ -763,19 +775,27 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change that uses the spares may touch the wires and vias of Metal1 to Metal5 (Via1 to Via4), and
-nothing below. Every cell, fill cell and tap stays where it is with its orientation, and TopMetal1 with the
-power grid stays as it is. Sign-off's frozen check with ``base_layers`` against the level's routed DEF
-holds that. A change is written as a stage on a copy of the routed database: connect the spares, remove the
-wiring of each touched net, and route those nets again incrementally. Antenna repair may not add diodes
-there, since a diode is a cell.
+nothing below. Every cell, fill cell and diode stays where it is with its orientation. The power grid on
+Metal5 and TopMetal1 stays as it is. Sign-off's frozen check with ``base_layers`` against the level's
+routed DEF holds the cells, and the same check on TopMetal1 and TopVia1 holds the grid's top layers. A
+change is written as a stage on a copy of the routed database: connect the spares, remove the wiring of
+each touched net, and route those nets again incrementally. Antenna repair may not add diodes there, so
+a long branch uses the cluster's spare diode. The layout has no metal fill (density is not checked, see
+the README), so a change meets none. If fill is added for the foundry, a change must remove it around
+the changed nets and fill Metal1 to Metal5 again.
 
 Expected effect
 ~~~~~~~~~~~~~~~
 
 Timing should not move beyond the spread of a placement, since no spare is on a path and legalization moves
 neighbouring cells by a few micrometres. The spares' leakage at the typical corner is about 0.3 uW, too
-small to show in the power figure. Utilization rises by about 0.8 points. The tie nets are a few
-micrometres long, about 555 of them against some 130,000 signal nets, so routing should not change.
+small to show in the power figure. Utilization rises by about a point. The tie nets are a few
+micrometres long, about 630 of them against some 130,000 signal nets, so routing should not change.
+
+The spare flip-flops are registers that the RTL lacks. Their clock, clear and D are constant and their
+output is read by nothing, so they change no output, and sign-off's equivalence and rtl checks compare
+the netlist against the RTL with them in place. A flop taken into use later implements an RTL register of
+the change's patched RTL, and the change's record gives the mapping.
 
 The level's own targets, beside final_lp's:
 
@@ -792,5 +812,6 @@ SIGNOFF PASS with final_lp's limits, setup and hold in both   sign-off, whole ru
 modes at both corners
 LEF abstract equal to the released ones                       ``make lef_compare``
 a metal-only change on a copy of the routed database keeps    sign-off frozen check with ``base_layers``, pins
-the base layers, pins and outline                             and outline, in a scratch configuration
+the base layers, pins, outline and the grid's top layers      and outline, and TopMetal1 and TopVia1, in a
+                                                              scratch configuration
 ============================================================  ===================================================

@@ -13,11 +13,20 @@ proc layout_hook {} {
     }
 }
 
+# The database that a stage opens is the one that make names as its input, which differs from the
+# stage's usual one where a level has a stage of its own in the chain (the spare cells)
+proc stage_source {name} {
+    if {[info exists ::env(STAGE_SOURCE)] && $::env(STAGE_SOURCE) ne ""} {
+        return $::env(STAGE_SOURCE)
+    }
+    return $name
+}
+
 proc open_stage {name} {
     foreach lib $::slow_libs {
         read_liberty $lib
     }
-    read_db $::build/$name.odb
+    read_db $::build/[stage_source $name].odb
     read_sdc $::sdc_file
     wire_rc slow
     layout_hook
@@ -32,7 +41,7 @@ proc open_stage_corners {name} {
     foreach lib $::fast_libs {
         read_liberty -corner fast $lib
     }
-    read_db $::build/$name.odb
+    read_db $::build/[stage_source $name].odb
     set ::clock_tree_built 1
     read_sdc $::sdc_file
     wire_rc slow fast

@@ -45,6 +45,13 @@ stage_input_5_3_route = $(STAGE_DIR)/5_2_fill.odb
 stage_input_5_4_eco = $(STAGE_DIR)/5_3_route.odb
 stage_input_6_final = $(STAGE_DIR)/5_4_eco.odb
 
+# The spare-cell level adds its spares in a stage of its own between resizing and detailed placement
+SPARE_LEVEL = $(filter final_spare,$(REVISION))
+ifneq ($(SPARE_LEVEL),)
+stage_input_3_4_spares = $(STAGE_DIR)/3_3_resize.odb
+stage_input_3_place = $(STAGE_DIR)/3_4_spares.odb
+endif
+
 # An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
 # its own, whose last writes the released flow's final files (6_final.*).
 ECO_OF = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
@@ -52,7 +59,7 @@ ECO_OF = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
 .SECONDEXPANSION:
 ifeq ($(ECO_OF),)
 LAYOUT_STAGES = 2_1_floorplan 2_2_scan_swap 2_3_macros 2_4_pins 2_5_keepout 2_6_taps 2_7_pdn \
-	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place \
+	3_1_global_place 3_2_scan_stitch 3_3_resize $(if $(SPARE_LEVEL),3_4_spares) 3_place \
 	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 5_4_eco 6_final
 else
 LAYOUT_STAGES = eco_1_patch eco_2_route eco_3_final
@@ -63,7 +70,8 @@ $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.odb): $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.stamp
 	@date +%s > $(STAGE_DIR)/$*.start
-	BUILD_DIR=$(STAGE_DIR) RELEASED_DIR=$(BUILD)/$(ECO_OF) SDC_FILE=$(SDC_FUNC) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
+	BUILD_DIR=$(STAGE_DIR) RELEASED_DIR=$(BUILD)/$(ECO_OF) SDC_FILE=$(SDC_FUNC) \
+		STAGE_SOURCE=$(basename $(notdir $(stage_input_$*))) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
 	@echo "runtime_s $$(( $$(date +%s) - $$(cat $(STAGE_DIR)/$*.start) ))" >> $(STAGE_DIR)/$*.rpt
 	@rm -f $(STAGE_DIR)/$*.start

@@ -1,7 +1,8 @@
-# Whole sign-off of both revisions, their ECO 1 levels and the low-power level, as a release
+# Whole sign-off of both revisions, their ECO 1 levels, the low-power level and the spare-cell level, as a
+# release
 
 REVISIONS = base final
-LEVELS = $(foreach revision,$(REVISIONS),$(revision) $(revision)_eco1) final_lp
+LEVELS = $(foreach revision,$(REVISIONS),$(revision) $(revision)_eco1) final_lp final_spare
 SIGNOFF_CORES = 14
 SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 
@@ -9,7 +10,8 @@ SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
 # any verdict was short of SIGNOFF PASS. The two revisions build side by side, eight threads each, each
 # followed by its ECO level on the layout just built. The low-power level follows base_eco1, since its
-# frozen check reads the base revision's routed layout. The sign-off runs follow one at a time with most of
+# frozen check reads the base revision's routed layout, and the spare-cell level, laid out from the
+# low-power level's netlist, follows it. The sign-off runs follow one at a time with most of
 # the machine, since each takes much of its memory, and the project's own checks come last. Each step's
 # time goes to the log. A release run compares its figures with runs/signoff.csv and refuses to write
 # them, so the record comes from an earlier whole run with --record.
@@ -30,6 +32,9 @@ signoff:
 			$(MAKE) --no-print-directory clean REVISION=final_lp; \
 			$(MAKE) --no-print-directory gds views REVISION=final_lp > $(BUILD)/signoff/build_final_lp.log 2>&1 \
 				|| touch $(BUILD)/signoff/build_final_lp.failed; \
+			$(MAKE) --no-print-directory clean REVISION=final_spare; \
+			$(MAKE) --no-print-directory gds views REVISION=final_spare > $(BUILD)/signoff/build_final_spare.log 2>&1 \
+				|| touch $(BUILD)/signoff/build_final_spare.failed; \
 		  fi ) & \
 	done; \
 	wait; \

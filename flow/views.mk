@@ -87,7 +87,7 @@ model_check_bad:
 
 # The two revisions' abstracts, which must be equal but for the macro's name
 # Every level's abstract against the base revision's: one outline with identical pins, ECOs included
-LEF_LEVELS = final base_eco1 final_eco1 final_lp
+LEF_LEVELS = final base_eco1 final_eco1 final_lp final_spare
 
 lef_compare:
 	@status=0; \
