@@ -96,6 +96,9 @@ ROUTED_ITEMS = keep-out cells,keep-out wires,pin sides,macros placed,macro rows,
 # routed layout is checked for every item but utilization, which the specification sets for the netlist
 # that enters placement, and that is the released revision's.
 ECO_FLOORPLAN_ITEMS = $(ROUTED_ITEMS),keep-out blockage,pin sides,scan chain domains,scan chain stitching
+# The spare-cell level's placed design is the one with its spares
+PLACED_DEF = $(BUILD)/$(REVISION)/$(if $(filter final_spare,$(REVISION)),4_0_spares,3_place).def
+
 floorplan_check:
 	@status=0; \
 	if [ -n "$(ECO_OF)" ]; then \
@@ -104,7 +107,7 @@ floorplan_check:
 			--def $(BUILD)/$(REVISION)/6_final.def --only "$(ECO_FLOORPLAN_ITEMS)"; \
 		exit $$?; \
 	fi; \
-	python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) || status=1; \
+	python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) --def $(PLACED_DEF) || status=1; \
 	if [ -f $(BUILD)/$(REVISION)/6_final.def ]; then \
 		python3 tests/floorplan/check_floorplan.py --revision $(REVISION) --build $(BUILD) \
 			--def $(BUILD)/$(REVISION)/6_final.def --only "$(ROUTED_ITEMS)" || status=1; \
