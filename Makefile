@@ -28,6 +28,7 @@ include eco/eco.mk
 include flow/power.mk
 include lowpower/lowpower.mk
 include flow/metal_eco.mk
+include tests/spares/spares.mk
 
 clean:
 	rm -rf $(BUILD)/$(REVISION)
