@@ -331,9 +331,10 @@ the leakage and found them as stated, and worked the cases below.
        10 um further out and a spare at the far end of a 30 um cluster row 13 um more, so 135 + 10 + 13 =
        158 um before legalization, over the 150 um limit. The flip-flop reached 249.9 um of 250.
      - serious
-     - The cover checks every cell's own distance after the binned pass, the bins are 5 um, a cluster is
-       placed in three rows of 16 um centred on its site (at most about 14 um from it), and the radii are
-       130 and 225 um.
+     - The bins are 5 um, the cover also takes the free row area, and the stage legalizes the spares,
+       measures every cell and row point against them and adds clusters where a kind lies over 140 um
+       (flip-flops 240 um) away. The first routed layouts had up to 190 um from repair buffers in the
+       macro gaps, which the row points now cover.
      - ``make spares_check`` on the routed DEF (largest distance of each kind)
    * - A spare flip-flop taken into use has no scan pins, so every register that a change adds is outside
        the full scan of eight chains.

@@ -717,24 +717,30 @@ kind. Routed wires run in x and y, so this is the shortest wire the fix can have
 Count and distribution
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The clusters are placed after global placement and resizing, from the functional cells' positions, so
-they sit where the logic is. The placement is cut into 5 um bins weighted by their cell count, and a
-greedy cover picks cluster sites, each at the centre of the cells of a 20 um bin, until every bin lies
-within 130 um of a site, and then checks every cell's own distance. A cluster's cells are placed in three
-rows of about 16 um centred on its site, so a spare lies up to about 14 um from it, and legalization
-moves it a few micrometres more, which leaves the spares within about 150 um. A cluster adds 120 to
-170 um2 to the 400 um2 of a 20 um bin, and our first layout with sites in the fullest bins pushed the
-engines' densest logic apart. The cover therefore counts a bin whose cells take more than 55% of its area
-at three quarters of its gain, so most clusters go where there is room. Each placement region then gets at
-least one cluster for every 800 of its functional cells, so dense regions such as the bands and the front
-end hold clusters in proportion to their logic. The same cover at 225 um, over the chosen sites, picks the
-clusters that also get a flip-flop.
+The clusters are added after detailed placement and before the clock tree (stage ``4_0_spares``), from
+the functional cells' positions, so they sit where the logic is. The placement is cut into 5 um bins
+weighted by their cell count, and a greedy cover picks cluster sites, each at the centre of the cells of a
+20 um bin, until every bin lies within 130 um of a site. The cover also takes a point every 10 um along
+every row outside the hard blockages, at a fifth of a cell's weight, because the clock tree and repair
+later put buffers anywhere, the macro gaps included. Where no cell bin reaches such a point, as in the
+gap between two back-to-back macro rows, the point is a candidate site itself. A cluster adds 120 to
+170 um2 to the 400 um2 of a 20 um bin, and a first layout with sites in the fullest bins pushed the
+engines' densest logic apart, so the cover counts a bin whose cells take more than 55% of its area at
+three quarters of its gain. The same cover at 225 um, over the chosen sites, picks the clusters that also
+get a flip-flop. Because the cover weighs bins by their cells, the dense regions get clusters in
+proportion to their logic, and ``make spares_check`` gives the cells and clusters of each region.
 
-The result on the level's placement is given in the run record "Spare cells: the level final_spare". At
-about 210 clusters and 90 flip-flops it is roughly 2,200 spares with the diodes, 1.7% of the level's
-placed cells, 630 tie cells, and 30,000 um2, which puts the floorplan check's utilization at about 63.9%
-against final_lp's 62.9% (the check allows 60 to 64%). That leaves room for little more, so the mix was
-kept to the kinds above.
+A cluster's cells are placed in three rows of about 16 um centred on its site, and legalization moves
+them by about 20 um on average and by over 40 um in crowded spots. The stage therefore legalizes, measures
+every cell and row point against the placed spares of each kind, and adds clusters wherever one lies over
+140 um (logic) or 240 um (flip-flop) away, in up to three rounds. The 10 um left to the limits covers the
+later stages' legalization.
+
+The result on the level's layout is given in the run record "Spare cells: the level final_spare". About
+220 clusters and 95 flip-flops make roughly 2,300 spares with the diodes, 1.7% of the level's placed
+cells, 670 tie cells and 31,000 um2, which puts the floorplan check's utilization at about 63.9% against
+final_lp's 62.9% (the check allows 60 to 64%). That leaves room for little more, so the mix was kept to
+the kinds above.
 
 Any cell has about two or three spares of each logic kind within 150 um and three or four flip-flops
 within 250 um. A fix of a few tens of gates spread over a unit fits, and a fix that needs, for example,
@@ -768,8 +774,8 @@ Spares stay out of the flow's later steps:
   no spare joins a chain. A flip-flop taken into use later joins none either. Its register is then outside
   the full scan of the production test, and the change's record must list it.
 
-The cells are named ``spare_<cluster>_<kind>`` and the ties ``spare_<cluster>_tie<n>``, with their nets,
-so that a change and the checks find them by name.
+The cells are named ``spare_<cluster>_<kind>``, the ties ``spare_<cluster>_tie<n>`` and their nets
+``spare_<cluster>_tie<n>_low``, so that a change and the checks find them by name.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ FLOW_SHARED = flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS) $(LEVEL_SETTI
 
 .PHONY: place route gds FORCE
 
-place: $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.png $(STAGE_DIR)/3_place_density.png
+place: $(STAGE_DIR)/3_place.def $(STAGE_DIR)/3_place.png $(STAGE_DIR)/3_place_density.png \
+	$(if $(filter final_spare,$(REVISION)),$(STAGE_DIR)/4_0_spares.def)
 route: $(STAGE_DIR)/5_3_route.def
 gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
@@ -45,11 +46,11 @@ stage_input_5_3_route = $(STAGE_DIR)/5_2_fill.odb
 stage_input_5_4_eco = $(STAGE_DIR)/5_3_route.odb
 stage_input_6_final = $(STAGE_DIR)/5_4_eco.odb
 
-# The spare-cell level adds its spares in a stage of its own between resizing and detailed placement
+# The spare-cell level adds its spares in a stage of its own between detailed placement and the clock tree
 SPARE_LEVEL = $(filter final_spare,$(REVISION))
 ifneq ($(SPARE_LEVEL),)
-stage_input_3_4_spares = $(STAGE_DIR)/3_3_resize.odb
-stage_input_3_place = $(STAGE_DIR)/3_4_spares.odb
+stage_input_4_0_spares = $(STAGE_DIR)/3_place.odb
+stage_input_4_1_cts = $(STAGE_DIR)/4_0_spares.odb
 endif
 
 # An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
@@ -59,7 +60,7 @@ ECO_OF = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
 .SECONDEXPANSION:
 ifeq ($(ECO_OF),)
 LAYOUT_STAGES = 2_1_floorplan 2_2_scan_swap 2_3_macros 2_4_pins 2_5_keepout 2_6_taps 2_7_pdn \
-	3_1_global_place 3_2_scan_stitch 3_3_resize $(if $(SPARE_LEVEL),3_4_spares) 3_place \
+	3_1_global_place 3_2_scan_stitch 3_3_resize 3_place $(if $(SPARE_LEVEL),4_0_spares) \
 	4_1_cts 4_2_repair 5_1_global_route 5_2_fill 5_3_route 5_4_eco 6_final
 else
 LAYOUT_STAGES = eco_1_patch eco_2_route eco_3_final

@@ -22,9 +22,12 @@ set spare_tie_fanout 8
 # it a few more, so the radii stay 20 um or more inside the limits of 150 and 250 um.
 set spare_reach 130.0
 set spare_flop_reach 225.0
-set spare_cells_per_cluster 800
 # Sites go first to 20 um bins whose cells cover at most this share of them, since a cluster adds 120 to
 # 170 um2 to the bin and had pushed apart the engines' densest logic
 set spare_max_density 0.55
 # Width of a cluster's rows before the next row is started
 set spare_row_width 16.0
+# Legalized spares against every cell and point of the rows, 10 um inside the limits for the moves of the
+# later stages' legalization
+set spare_placed_limits {140.0 240.0}
+set spare_rounds 3
