@@ -27,7 +27,7 @@ include tools/equiv.mk
 include eco/eco.mk
 include flow/power.mk
 include lowpower/lowpower.mk
-include flow/metal_eco.mk
+include flow/spares.mk
 include tests/spares/spares.mk
 
 clean:

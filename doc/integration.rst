@@ -281,3 +281,20 @@ Release 1.0 delivers both revisions signed off, from one commit. The block has n
 chip top, so the top's flat timing, with the block's netlist and parasitics, is still to be run there.
 The release's own DRC run leaves out the kit's extra rules and the density rules, as the README says, and
 the GDS has no metal fill beyond the filler cells.
+
+Spare-cell level
+----------------
+
+``final_spare`` is final_lp's netlist and layout settings with about 220 clusters of unused cells placed
+over every standard-cell region, so that a later fix of a few tens of gates can be made in metal and vias
+alone. Its ports, pins, LEF abstract, formats, timing budgets and scan chains are final_lp's, and it
+replaces final_lp at the top without a change there (``make views REVISION=final_spare``). Its routed
+netlist is proved equal to its RTL, which is final_lp's.
+
+The spares are ``sg13g2`` inverters, NAND2, NOR2, A21OI, O21AI, XNOR2, MUX2, BUF_4, antenna diodes and, in
+about 95 clusters, a ``dfrbpq_1`` flip-flop. Their inputs are tied low through ``sg13g2_tielo`` cells and
+their outputs are open, so the netlist and the timing views carry them as cells with constant inputs and
+no load. The spare flip-flops have their clock, clear and D tied low, so they are no clock tree sinks and
+join no scan chain. Cells and nets are named ``spare_<cluster>_...``. A chip-level tool that removes
+unloaded cells must keep them (they are marked ``dont_touch`` in the layout database).
+

@@ -1,4 +1,4 @@
-# Metal-only change on a copy of the spare-cell level's routed database
+# Spare-cell level: its picture, and a metal-only change on a copy of its routed database
 #
 # make metal_eco takes spares into use without changing the function (flow/metal_eco.tcl) and writes the
 # changed layout and its GDS to $(METAL_ECO_DIR). signoff/puu_final_spare_metal.toml holds it to the
@@ -35,3 +35,12 @@ $(METAL_ECO_DIR)/metal_eco.gds: $(METAL_ECO_DIR)/metal_eco.def flow/gds.py
 $(METAL_ECO_DIR)/routing_diff.txt: $(METAL_ECO_DIR)/metal_eco.def flow/routing_diff.py
 	python3 flow/routing_diff.py $(BUILD)/$(METAL_ECO_LEVEL)/6_final.def $< > $@
 	@tail -12 $@
+
+# Picture of the level with its spares marked
+.PHONY: spares_picture
+
+spares_picture: $(BUILD)/$(METAL_ECO_LEVEL)/spares.png
+
+$(BUILD)/$(METAL_ECO_LEVEL)/spares.png: $(BUILD)/$(METAL_ECO_LEVEL)/6_final.def flow/spares_picture.py flow/eco_picture.py
+	python3 flow/spares_picture.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
