@@ -403,3 +403,37 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 101,839, 102,796, 112,976, 115,217 and 105,762 synthesized; 121,510, 122,556, 135,178, 136,464 and
        130,681 routed
      - released placement on the four released levels; final_lp 62.9% placed
+   * - `spare_cells <spare_cells.rst>`_, layouts S1 to S5
+     - c653f86 and working trees before a1325f3 (``build/final_spare``, 8 layout threads)
+     - final_spare
+     - final database of each; spare stage after resizing, spares check failing S3 to S5 by up to 190 um
+     - flow +0.082, -0.181, +0.037, +0.067, +0.045
+     - 0, -0.755 (S2), 0, 0, 0
+     - flow +0.111, +0.118, +0.100, +0.094, +0.117
+     - 0, 103 in S2's repair rounds, 0, 0, 0
+     - 0 (router)
+     - 2,007 to 2,242 spares and 633 to 645 ties added
+     - 63.8% to 63.9% placed
+   * - `spare_cells <spare_cells.rst>`_, layout S6 and whole run
+     - a1325f3
+     - final_spare
+     - whole sign-off run with ``--record``, SIGNOFF PASS, 30 checks, 71.9 mW; spares check 14 of 14
+     - flow +0.020; +0.185 (sign-off, slow corner)
+     - 0
+     - flow +0.115; +0.123 (sign-off, fast corner)
+     - 0
+     - 0 (router), 0 in the kit's deck with its extra rules (density not checked)
+     - 105,762 synthesized, 133,192 placed by sign-off's count (2,314 spares, 666 ties)
+     - 63.9% placed, floorplan check's measure
+   * - `metal_eco_rehearsal <metal_eco_rehearsal.rst>`_
+     - a1325f3 (copy of final_spare's routed database)
+     - final_spare
+     - metal-only change, sign-off frozen, equiv, timing, routing, antenna and DRC passed; 0 cells added,
+       moved, removed or resized, 29 nets rerouted
+     - +0.180 (sign-off, slow corner)
+     - 0
+     - +0.123 (fast corner)
+     - incremental
+     - 0 (router), 0 in the kit's deck with its extra rules
+     - unchanged
+     - unchanged
