@@ -358,7 +358,8 @@ the leakage and found them as stated, and worked the cases below.
      - The leaf must be of the flop's own clock domain and below the same clock gate as the registers it
        works with, drive at most seven pins, and the branch stays near 50 um. Any net that a change loads
        must stay within eight pins, else a spare buffer splits it. Hold is timed on every change.
-     - the rehearsal (sign-off slack, electrical and equivalence)
+     - the rehearsal (sign-off slack, electrical and equivalence passed on a flop joined to a leaf of
+       seven pins, run record "Metal-only change rehearsal on final_spare")
    * - The kit allows 200 times the gate area of metal on an unprotected gate, about 109 um on a
        ``dfrbpq_1`` D pin, while a change may not add a diode cell. A long branch of a fix had no remedy.
      - moderate
@@ -382,4 +383,5 @@ the leakage and found them as stated, and worked the cases below.
      - moderate
      - The plan states this capacity and says that such a fix is a base-layer change. Utilization leaves
        no room for more.
-     - the counts in ``make spares_check``
+     - the region counts of ``make spares_check``; the capacity around a cell is an estimate from the
+       cluster count, listed as such in the README
