@@ -51,6 +51,7 @@ SPARE_LEVEL = $(filter final_spare,$(REVISION))
 ifneq ($(SPARE_LEVEL),)
 stage_input_4_0_spares = $(STAGE_DIR)/3_place.odb
 stage_input_4_1_cts = $(STAGE_DIR)/4_0_spares.odb
+stage_source_4_1_cts = 4_0_spares
 endif
 
 # An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
@@ -72,7 +73,7 @@ $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.odb): $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.stamp
 	@date +%s > $(STAGE_DIR)/$*.start
 	BUILD_DIR=$(STAGE_DIR) RELEASED_DIR=$(BUILD)/$(ECO_OF) SDC_FILE=$(SDC_FUNC) \
-		STAGE_SOURCE=$(basename $(notdir $(stage_input_$*))) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
+		STAGE_SOURCE=$(stage_source_$*) $(LAYOUT) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
 	@echo "runtime_s $$(( $$(date +%s) - $$(cat $(STAGE_DIR)/$*.start) ))" >> $(STAGE_DIR)/$*.rpt
 	@rm -f $(STAGE_DIR)/$*.start
