@@ -52,6 +52,7 @@ ifneq ($(SPARE_LEVEL),)
 stage_input_4_0_spares = $(STAGE_DIR)/3_place.odb
 stage_input_4_1_cts = $(STAGE_DIR)/4_0_spares.odb
 stage_source_4_1_cts = 4_0_spares
+stage_script_4_0_spares = flow/spare_sites.py
 endif
 
 # An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
@@ -68,7 +69,7 @@ LAYOUT_STAGES = eco_1_patch eco_2_route eco_3_final
 endif
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.stamp): $(STAGE_DIR)/%.stamp: $$(stage_input_$$*) FORCE
-	$(call content_stamp,flow/$*.tcl $(FLOW_SHARED) $(SDC_FILES) $(stage_input_$*))
+	$(call content_stamp,flow/$*.tcl $(FLOW_SHARED) $(SDC_FILES) $(stage_input_$*) $(stage_script_$*))
 
 $(LAYOUT_STAGES:%=$(STAGE_DIR)/%.odb): $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.stamp
 	@date +%s > $(STAGE_DIR)/$*.start

@@ -31,6 +31,15 @@ def read_points(path, fields):
     return points
 
 
+def total(values):
+    """Sum in order, one addition at a time. Python's own sum() of floats rounds differently from 3.12
+    on, which moved cluster sites between machines."""
+    result = 0
+    for value in values:
+        result += value
+    return result
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -72,12 +81,12 @@ def cover(points, weights, candidates, reach, chosen, favoured=()):
         sets.append([p[2] for p in point_grid.within(candidate, reach)])
     favoured = set(favoured)
     worth = [1.0 if not favoured or candidate in favoured else FAVOUR for candidate in candidates]
-    heap = [(-worth[index] * sum(weights[i] for i in members if i not in covered), index)
+    heap = [(-worth[index] * total(weights[i] for i in members if i not in covered), index)
             for index, members in enumerate(sets)]
     heapq.heapify(heap)
     while len(covered) < len(points) and heap:
         _, index = heapq.heappop(heap)
-        gain = worth[index] * sum(weights[i] for i in sets[index] if i not in covered)
+        gain = worth[index] * total(weights[i] for i in sets[index] if i not in covered)
         if gain == 0:
             continue
         if heap and -heap[0][0] > gain:
@@ -151,12 +160,12 @@ def main():
     candidates = []
     roomy = []
     for members in groups.values():
-        x = sum(m[0] for m in members) / len(members)
-        y = sum(m[1] for m in members) / len(members)
+        x = total(m[0] for m in members) / len(members)
+        y = total(m[1] for m in members) / len(members)
         if any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in blockages):
             continue
         candidates.append((x, y, len(members)))
-        if sum(m[2] for m in members) <= options.max_density * SITE_BIN * SITE_BIN:
+        if total(m[2] for m in members) <= options.max_density * SITE_BIN * SITE_BIN:
             roomy.append(candidates[-1])
 
     # Row points that no cell bin reaches, such as the gap between two back-to-back macro rows, are
@@ -178,7 +187,7 @@ def main():
     bins = collections.defaultdict(list)
     for cell in cells:
         bins[(int(cell[0] // BIN), int(cell[1] // BIN))].append(cell)
-    points = [(sum(m[0] for m in v) / len(v), sum(m[1] for m in v) / len(v)) for v in bins.values()] + rows
+    points = [(total(m[0] for m in v) / len(v), total(m[1] for m in v) / len(v)) for v in bins.values()] + rows
     weights = [len(v) for v in bins.values()] + [0.2] * len(rows)
     sites = cover(points, weights, candidates, options.reach, [], favoured=roomy)
     roomy_sites = sum(site in roomy for site in sites)
