@@ -3,7 +3,7 @@ Spare cells: the level final_spare
 
 The spare-cell level is final_lp's synthesized netlist laid out with final_lp's settings and a planned
 population of spare cells (plan section "Spare cells"). Its whole sign-off run with ``--record`` on the
-layout of commit a1325f3 (the scripts of commit b3fe46e build the same layout) ended
+layout of commit a1325f3 (the scripts of commit 7fedab2 build the same layout, under Python 3.11 and 3.13) ended
 
 ::
 
