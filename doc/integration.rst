@@ -188,6 +188,12 @@ files, and neither sources nor reads another file. The port budgets count from t
 the registers, so each budget names the clock pin of the register nearest that mean
 (``-reference_pin``). That pin and the exceptions name inner cells, so an SDC must be read with ``puu.v``
 beside it. The driving cell is written without a library name, so that the file reads at every corner.
+The register is picked with both corners loaded, whereas sign-off picks one at each corner's own mean. On
+the spare-cell level the file's register is clocked about 0.15 ns after the slow corner's mean, so its
+budgets at the slow corner come about 0.15 ns later than sign-off's. The top should time the block with
+the timing models and the budgets of the interface specification, not with this file at the slow corner
+(run record "Release 1.3: clean make signoff of six levels"). The timing models are written one corner a session and do not
+depend on that register.
 
 Abstract
 ~~~~~~~~
@@ -220,10 +226,13 @@ every model against the abstract, the SDC files, the netlists' supplies and fill
 the SPEF capacitance factors and the GDS outline. ``make model_check`` times each functional model as the
 only cell of a small wrapper under the budgets of ``puu_func.sdc`` and compares the worst setup and hold
 slack of every port group with a sign-off run on the same layout, the inputs with the routed block timed
-from its ports on sign-off's parasitics. The base revision agrees within 1.7% of the period at all three
-corners and the final one within 2.1%, and the run record "Timing models against sign-off" has the
-figures. The largest difference is the final revision's ingest hold at the slow corner, where the model
-reads 0.14 ns better than the block, so the top should keep its own hold margin on that stream.
+from its ports on sign-off's parasitics and sign-off's own constraints of that corner. On the release
+1.3 build every level agrees within 1.9% of the period at all three corners (base 1.7%, final 1.7%). The
+largest differences are the scan outputs' hold at the slow corner, where the model reads 0.08 to 0.13 ns
+less slack than sign-off, on the safe side. Before the check took sign-off's own constraints it read the
+final revision's ingest hold at the slow corner 0.14 ns better in the model than in the block; with them
+the two agree within 0.03 ns (run records "Timing models against sign-off" and "Release 1.3: clean make
+signoff of six levels").
 
 ECO 1: quality in the output word
 ---------------------------------
@@ -233,9 +242,9 @@ two more levels, ``base_eco1`` and ``final_eco1``, each made on its revision's r
 views of its own (``make views REVISION=base_eco1``) that take the same file names as above. The outline,
 the keep-out, every pin and the LEF abstract are those of release 1.0 (``make lef_compare`` finds all four
 abstracts equal), so an ECO level replaces its revision without a change at the top. ``make model_check`` finds
-every port group within 1.7% of the period on ``base_eco1`` and 2.4% on ``final_eco1``, each against its
-whole sign-off run; final_eco1's largest difference is again the ingest hold at the slow corner, where the
-model reads 0.16 ns better than the block. The ECO adds cells in
+every port group within 1.6% of the period on ``base_eco1`` and 1.7% on ``final_eco1`` on the release 1.3
+build (2.4% on final_eco1 before the check took sign-off's own constraints, when its ingest hold at the
+slow corner read 0.16 ns better in the model than in the block). The ECO adds cells in
 free sites, so every mask layer of the block changes, not only metal.
 
 The bits that change at the ports are ``m_axis_tdata[31:25]`` and ``m_axis_tdata[63:57]``, the quality

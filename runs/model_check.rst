@@ -200,3 +200,40 @@ What was not compared:
 * The shift-mode models, ``scan_en`` and ``test_mode``, which each mode holds constant.
 * Input ports against sign-off's own report. Their reference is the block timed from its ports on
   sign-off's parasitics, as described above.
+
+Results on the release 1.3 build
+--------------------------------
+
+Release 1.3's ``make signoff`` (commit e2fb83a) ran the check on all six levels against their release
+runs. It failed on final_spare, 53 of 54:
+
+::
+
+   FAIL scan_in 0-6 slow setup: model +3.157 ns, sign-off +2.953 ns, difference +0.204 ns (+3.1% of 6.666 ns)
+
+The fault was again in the check. Every core_clk group of that level was off the same way at the slow
+corner, inputs by +0.18 to +0.20 ns in setup and outputs and input hold by -0.11 ns, which is a shift of
+the budgets' reference, not of the model's arcs. The check timed the block's inputs with the views'
+``puu_func.sdc``, whose budgets refer to one register picked while the views step had both corners loaded
+(``gen_engine[2].u_engine.u_push_queue.entry_wrap[2]`` on final_spare). Sign-off picks the register at each
+corner in a session of that corner alone, at its mean arrival (``u_front_end.gen_lane[1].u_lane.
+sine_product[23]`` at 2.542 ns at the slow corner), and the model's side of the check adds that mean. On
+final_spare the views' register is clocked later than the mean at the slow corner: timed with sign-off's
+own constraints of that corner, the block's inputs read 0.148 ns more setup slack and 0.125 ns less hold
+slack than with the views' SDC.
+
+The check now times the inputs with sign-off's effective constraints of each corner, which its slack run
+writes (``timing/func/<corner>/effective.sdc``), read with sign-off's units (loads in fF: read in pF, the
+outputs' loads were a thousand times too large and their slacks 20 ns off). With them, the block's
+outputs read within 0.013 ns of sign-off's own report, and the check passes 54 of 54 on all six levels
+of the release build: largest differences base 1.7%, base_eco1 1.6%, final 1.7%, final_eco1 1.7%,
+final_lp 1.9% and final_spare 1.2% of the period, each the scan outputs' hold at the slow corner, where the
+model reads less slack than sign-off. The ingest hold at the slow corner, given above as the model
+reading 0.139 ns better than the block on the final revision, reads 0.023 ns better (final) and 0.024 ns
+(final_eco1). ``make model_check_bad`` still fails on its planted arc (-7.0% on final_spare). The tables
+of each level are in ``build/checks/views/<level>/model_check.rst`` of that build, and the run record
+"Release 1.3: clean make signoff of six levels" gives the inputs before and after.
+
+The views' SDC itself still names the register picked with both corners loaded, so a top that times the
+block with that file at the slow corner takes its budgets about 0.15 ns later than sign-off does
+(README, open items).

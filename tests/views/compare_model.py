@@ -96,10 +96,16 @@ SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 
 
 def flat_slacks(options, corner):
-    """Worst slack of each port group and check, timing the routed netlist with sign-off's parasitics."""
+    """Worst slack of each port group and check, timing the routed netlist with sign-off's parasitics and
+    sign-off's own constraints of the corner."""
     parasitics = os.path.join(options.signoff, "parasitics", f"{CORNERS[corner]}.spef")
     netlist = os.path.join(options.views, "puu.v")
-    constraints = os.path.join(options.views, "puu_func.sdc")
+    # The port budgets count from the register whose clock arrival is nearest the mean. Sign-off picks it at
+    # each corner in a session of that corner alone, and its constraints name it. The views' SDC names one
+    # register for all corners, picked with both corners loaded, whose arrival at one corner can lie a
+    # tenth of a nanosecond or more from that corner's mean (0.19 ns late at the slow corner on the
+    # spare-cell level), which would shift every port budget of the block's own timing by as much.
+    constraints = os.path.join(options.signoff, "timing", "func", CORNERS[corner], "effective.sdc")
     libraries = [os.path.join(options.kit, f"sg13g2_stdcell_{CORNERS[corner]}.lib")]
     libraries += [os.path.join(options.macros, f"{sram}_{SRAM_CORNERS[corner]}.lib") for sram in SRAMS]
     for path in [parasitics, netlist, constraints] + libraries:

@@ -1,5 +1,5 @@
-# Port slacks of the routed block itself, with sign-off's parasitics, for the inputs that sign-off's own
-# report hides behind a worse path into the same register
+# Port slacks of the routed block itself, with sign-off's parasitics and constraints, for the inputs that
+# sign-off's own report hides behind a worse path into the same register
 
 set libraries $::env(LIBRARIES)
 set netlist $::env(NETLIST)
@@ -17,6 +17,8 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
 read_spef $parasitics
 sta::set_path_divider /
 set ::clock_tree_built 1
+# The constraints are sign-off's own of this corner, which it writes with loads in fF
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $constraints
 
 # Worst setup and hold slack of every port
