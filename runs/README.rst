@@ -437,3 +437,18 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in the kit's deck with its extra rules
      - unchanged
      - unchanged
+   * - `release13 <release13.rst>`_
+     - e2fb83a (clean ``make signoff`` from a fresh clone, 209 minutes)
+     - all six
+     - sign-off runs with ``--release``: base SIGNOFF PASS, 30 checks; base_eco1, final, final_eco1,
+       final_lp and final_spare SIGNOFF PASS, 31 checks each; every own check passed but ``model_check``
+       on final_spare (53 of 54, a fault of the check, corrected and run again: 54 of 54 on all six)
+     - base +0.157, base_eco1 +0.164, final +0.069, final_eco1 +0.100, final_lp +0.144, final_spare +0.185
+       (sign-off, slow corner)
+     - 0
+     - +0.123, +0.131, +0.128, +0.128, +0.109, +0.123 (fast corner)
+     - 0 (ECO levels incremental)
+     - 0 (router), 0 in the kit's main deck (590 rules)
+     - 121,510, 122,556, 135,178, 136,464, 130,681 and 133,192 routed (final_spare: 2,314 spares, 666
+       ties)
+     - final_spare 63.9% placed, floorplan check's measure

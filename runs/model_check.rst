@@ -224,8 +224,9 @@ slack than with the views' SDC.
 
 The check now times the inputs with sign-off's effective constraints of each corner, which its slack run
 writes (``timing/func/<corner>/effective.sdc``), read with sign-off's units (loads in fF: read in pF, the
-outputs' loads were a thousand times too large and their slacks 20 ns off). With them, the block's
-outputs read within 0.013 ns of sign-off's own report, and the check passes 54 of 54 on all six levels
+outputs' loads were a thousand times too large and their slacks 20 ns off). With them, the output
+``s_axis_tready`` of final_spare, which the check takes from sign-off's report, read in the block's own
+timing within 0.013 ns of that report at the slow corner, and the check passes 54 of 54 on all six levels
 of the release build: largest differences base 1.7%, base_eco1 1.6%, final 1.7%, final_eco1 1.7%,
 final_lp 1.9% and final_spare 1.2% of the period, each the scan outputs' hold at the slow corner, where the
 model reads less slack than sign-off. The ingest hold at the slow corner, given above as the model

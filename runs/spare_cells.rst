@@ -171,7 +171,8 @@ power fell by 0.2 mW and setup rose by 0.04 ns, both within the spread of two pl
 little differently. The level's own checks passed: ``make checks`` (four-state 4 of 4 on the RTL and on the
 routed netlist, floorplan 11 and 6 items, scan shift through all eight chains, spares 14 of 14), ``make
 equiv`` (36 s), ``make views_check`` (12 of 12) and ``make lef_compare`` (its abstract equals the base
-revision's, as the other five do). ``make model_check`` was not run on this layout; the release run runs it.
+revision's, as the other five do). ``make model_check`` was not run on this layout here; release 1.3's run ran it (run record "Release 1.3:
+clean make signoff of six levels").
 
 Not checked
 -----------
