@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 194000                  # ceiling: twice the estimate of 97000
 
 [limits]
-ir_drop_pct = 3.0               # 36 mV on each rail
+ir_drop_pct = 1.5               # 18 mV on each rail: the block's half of the 36 mV, the rest is the chip's
 
 [routing]
 top_layer = "Metal5"
