@@ -41,11 +41,15 @@ if [ -z "$$tally" ]; then tail -20 $(1)/run.log; echo "0 passed, 1 failed"; exit
 echo "$$tally"; exit $$status
 endef
 
-# An ECO level runs its patched copy of the RTL, and the low-power and spare-cell levels theirs
-LP_LEVEL = $(filter final_lp final_spare,$(REVISION))
-XCHECK_RTL = $(if $(ECO_OF),$(ECO1_SRC)/rtl,$(if $(LP_LEVEL),$(BUILD)/lp/src/rtl,rtl))
+# Each level runs its own patched copy of the RTL
+XCHECK_SOURCE = $(or $(XCHECK_SOURCE_$(REVISION)),.)
+XCHECK_SOURCE_final_eco1 = $(ECO1_SRC)
+XCHECK_SOURCE_final_lp = $(LP_SRC)
+XCHECK_SOURCE_base_eco1 = $(ECO2_SRC)
+XCHECK_SOURCE_final_spare = $(ECO2_LP_SRC)
+XCHECK_RTL = $(XCHECK_SOURCE)/rtl
 
-xcheck: $(if $(ECO_OF),$(BUILD)/eco1/src/applied) $(if $(LP_LEVEL),$(BUILD)/lp/src/applied)
+xcheck: $(if $(XCHECK_SOURCE_$(REVISION)),$(XCHECK_SOURCE)/applied)
 	@$(call xcheck_script,$(CHECKS_DIR)/xcheck/$(REVISION),$(XCHECK_RTL))
 
 # The same four-state run on the routed netlist, whose clock gates from synthesis have no reset term: every

@@ -15,9 +15,9 @@ SYNTH_DIR = $(BUILD)/$(REVISION)/synth
 
 synth: $(BUILD)/$(REVISION)/1_synth.v
 
-# An ECO level (base_eco1, final_eco1) builds its operators as its released revision's synthesis did, from
-# the choices that run wrote (a copy, taken before each build)
-SYNTH_RELEASED = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
+# The ECO level final_eco1 builds its operators as its released revision's synthesis did, from the choices
+# that run wrote (a copy, taken before each build)
+SYNTH_RELEASED = $(patsubst %_eco1,%,$(filter final_eco1,$(REVISION)))
 SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choices.txt)
 
 # The build must say how many operators it built as the released run did (FLOW-063), and that must be
@@ -25,12 +25,13 @@ SYNTH_LIKE = $(if $(SYNTH_RELEASED),$(BUILD)/$(SYNTH_RELEASED)/synth/synth_choic
 SYNTH_LIKE_CHECK = awk '/FLOW-063/ { found = 1; print; if ($$3 * 100 < $$5 * 95) bad = 1 } \
 	END { if (!found) print "no count of operators built as the released synthesis"; exit (!found || bad) }'
 
-# The low-power level (final_lp) builds clock gates on register banks with an enable. gatesyn keeps the
-# enable multiplexer of every register that a timing exception reaches, and the three reset exceptions of the
-# functional constraints reach every register through its clear, so with them it gates nothing ("SEQ-011
-# ... no enable can be taken"). Its synthesis therefore reads a copy of the functional constraints without
-# those three lines, and the layout and sign-off time the resets with the constraints as committed.
-SYNTH_GATING = $(filter final_lp,$(REVISION))
+# The low-power and spare-cell levels (final_lp, final_spare) build clock gates on register banks with an
+# enable. gatesyn keeps the enable multiplexer of every register that a timing exception reaches, and the
+# three reset exceptions of the functional constraints reach every register through its clear, so with them
+# it gates nothing ("SEQ-011 ... no enable can be taken"). Their synthesis therefore reads a copy of the
+# functional constraints without those three lines, and the layout and sign-off time the resets with the
+# constraints as committed.
+SYNTH_GATING = $(filter final_lp final_spare,$(REVISION))
 SYNTH_GATING_SDC = $(SYNTH_DIR)/gating/puu_func.sdc
 RESET_EXCEPTIONS = -e '/^set_max_delay .* -from \[get_ports {core_rst_n host_rst_n}\] -to \$$reset_synchronizers$$/d' \
 	-e '/^set_false_path -hold -from \[get_ports {core_rst_n host_rst_n}\]$$/d' \
@@ -38,21 +39,6 @@ RESET_EXCEPTIONS = -e '/^set_max_delay .* -from \[get_ports {core_rst_n host_rst
 SYNTH_SDC = $(if $(SYNTH_GATING),$(SYNTH_GATING_SDC),$(SDC_FUNC))
 SYNTH_MODE = $(if $(SYNTH_GATING),gating,$(if $(SYNTH_LIKE),like $(SYNTH_DIR)/released_choices.txt))
 
-# The spare-cell level (final_spare) is laid out from the low-power level's netlist as it stands. Its
-# synthesis folder is a copy of that level's, whose stages the equivalence proof reads.
-SYNTH_COPY_OF = $(if $(filter final_spare,$(REVISION)),final_lp)
-
-ifneq ($(SYNTH_COPY_OF),)
-$(BUILD)/$(REVISION)/1_synth.stamp: FORCE
-	$(MAKE) --no-print-directory synth REVISION=$(SYNTH_COPY_OF)
-	$(call content_stamp,$(BUILD)/$(SYNTH_COPY_OF)/1_synth.v)
-
-$(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
-	rm -rf $(SYNTH_DIR)
-	cp -r $(BUILD)/$(SYNTH_COPY_OF)/synth $(SYNTH_DIR)
-	cp $(BUILD)/$(SYNTH_COPY_OF)/1_synth.v $@
-	@cat $(SYNTH_DIR)/synth_count.txt
-else
 $(BUILD)/$(REVISION)/1_synth.stamp: FORCE
 	$(if $(SYNTH_RELEASED),$(MAKE) --no-print-directory synth REVISION=$(SYNTH_RELEASED))
 	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIKE))
@@ -70,7 +56,6 @@ $(BUILD)/$(REVISION)/1_synth.v: $(BUILD)/$(REVISION)/1_synth.stamp
 	$(if $(SYNTH_LIKE),@$(SYNTH_LIKE_CHECK) $(SYNTH_DIR)/synth.log)
 	cp $(SYNTH_DIR)/synth.v $@
 	@cat $(SYNTH_DIR)/synth_count.txt
-endif
 
 # Cells and area by unit, from a second build with the units kept apart
 synth_units: $(BUILD)/$(REVISION)/1_synth.stamp
