@@ -27,6 +27,7 @@ include tools/equiv.mk
 include eco/eco.mk
 include flow/power.mk
 include lowpower/lowpower.mk
+include eco/eco2.mk
 include flow/spares.mk
 include tests/spares/spares.mk
 
