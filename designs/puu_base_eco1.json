@@ -1,30 +1,30 @@
 {
   "top": "puu",
   "files": [
-    "build/eco1/src/rtl/puu_pkg.sv",
-    "build/eco1/src/rtl/revision_base.sv",
-    "build/eco1/src/rtl/async_fifo.sv",
-    "build/eco1/src/rtl/bucket_heads.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/cordic.sv",
-    "build/eco1/src/rtl/front_end.sv",
-    "build/eco1/src/rtl/host_stream.sv",
-    "build/eco1/src/rtl/ingest.sv",
-    "build/eco1/src/rtl/lane_sum.sv",
-    "build/eco1/src/rtl/output_mux.sv",
-    "build/eco1/src/rtl/phase_lane.sv",
-    "build/eco1/src/rtl/push_queue.sv",
-    "build/eco1/src/rtl/puu.sv",
-    "build/eco1/src/rtl/quality.sv",
-    "build/eco1/src/rtl/reset_stage.sv",
-    "build/eco1/src/rtl/reset_sync.sv",
-    "build/eco1/src/rtl/sample_gearbox.sv",
-    "build/eco1/src/rtl/sram_256x48.sv",
-    "build/eco1/src/rtl/sram_256x64.sv",
-    "build/eco1/src/rtl/sync_bit.sv",
-    "build/eco1/src/rtl/tile_dispatch.sv",
-    "build/eco1/src/rtl/unwrap_engine.sv",
-    "build/eco1/src/rtl/visited_flags.sv"
+    "build/eco2/src/rtl/puu_pkg.sv",
+    "build/eco2/src/rtl/revision_base.sv",
+    "build/eco2/src/rtl/async_fifo.sv",
+    "build/eco2/src/rtl/bucket_heads.sv",
+    "build/eco2/src/rtl/clock_gate.sv",
+    "build/eco2/src/rtl/cordic.sv",
+    "build/eco2/src/rtl/front_end.sv",
+    "build/eco2/src/rtl/host_stream.sv",
+    "build/eco2/src/rtl/ingest.sv",
+    "build/eco2/src/rtl/lane_sum.sv",
+    "build/eco2/src/rtl/output_mux.sv",
+    "build/eco2/src/rtl/phase_lane.sv",
+    "build/eco2/src/rtl/push_queue.sv",
+    "build/eco2/src/rtl/puu.sv",
+    "build/eco2/src/rtl/quality.sv",
+    "build/eco2/src/rtl/reset_stage.sv",
+    "build/eco2/src/rtl/reset_sync.sv",
+    "build/eco2/src/rtl/sample_gearbox.sv",
+    "build/eco2/src/rtl/sram_256x48.sv",
+    "build/eco2/src/rtl/sram_256x64.sv",
+    "build/eco2/src/rtl/sync_bit.sv",
+    "build/eco2/src/rtl/tile_dispatch.sv",
+    "build/eco2/src/rtl/unwrap_engine.sv",
+    "build/eco2/src/rtl/visited_flags.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,7 +54,7 @@
   "bench": {
     "top": "puu_tb",
     "files": [
-      "build/eco1/src/tb/puu_tb.sv"
+      "build/eco2/src/tb/puu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -72,11 +72,12 @@
       "+test=reset_host",
       "+test=reset_sweep",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
-      "+test=reset_pdv +seed=7 +verilator+rand+reset+2"
+      "+test=reset_pdv +seed=7 +verilator+rand+reset+2",
+      "+test=tile_end"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/puu_model.py",
+  "model": "build/eco2/src/model/puu_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,31 +1,31 @@
 {
   "top": "puu",
   "files": [
-    "build/lp/src/rtl/puu_pkg.sv",
-    "build/lp/src/rtl/revision_final.sv",
-    "build/lp/src/rtl/async_fifo.sv",
-    "build/lp/src/rtl/bucket_heads.sv",
-    "build/lp/src/rtl/clock_gate.sv",
-    "build/lp/src/rtl/cordic.sv",
-    "build/lp/src/rtl/front_end.sv",
-    "build/lp/src/rtl/host_stream.sv",
-    "build/lp/src/rtl/ingest.sv",
-    "build/lp/src/rtl/lane_sum.sv",
-    "build/lp/src/rtl/output_mux.sv",
-    "build/lp/src/rtl/phase_lane.sv",
-    "build/lp/src/rtl/pdv_quality.sv",
-    "build/lp/src/rtl/push_queue.sv",
-    "build/lp/src/rtl/puu.sv",
-    "build/lp/src/rtl/quality.sv",
-    "build/lp/src/rtl/reset_stage.sv",
-    "build/lp/src/rtl/reset_sync.sv",
-    "build/lp/src/rtl/sample_gearbox.sv",
-    "build/lp/src/rtl/sram_256x48.sv",
-    "build/lp/src/rtl/sram_256x64.sv",
-    "build/lp/src/rtl/sync_bit.sv",
-    "build/lp/src/rtl/tile_dispatch.sv",
-    "build/lp/src/rtl/unwrap_engine.sv",
-    "build/lp/src/rtl/visited_flags.sv"
+    "build/eco2/lp/rtl/puu_pkg.sv",
+    "build/eco2/lp/rtl/revision_final.sv",
+    "build/eco2/lp/rtl/async_fifo.sv",
+    "build/eco2/lp/rtl/bucket_heads.sv",
+    "build/eco2/lp/rtl/clock_gate.sv",
+    "build/eco2/lp/rtl/cordic.sv",
+    "build/eco2/lp/rtl/front_end.sv",
+    "build/eco2/lp/rtl/host_stream.sv",
+    "build/eco2/lp/rtl/ingest.sv",
+    "build/eco2/lp/rtl/lane_sum.sv",
+    "build/eco2/lp/rtl/output_mux.sv",
+    "build/eco2/lp/rtl/phase_lane.sv",
+    "build/eco2/lp/rtl/pdv_quality.sv",
+    "build/eco2/lp/rtl/push_queue.sv",
+    "build/eco2/lp/rtl/puu.sv",
+    "build/eco2/lp/rtl/quality.sv",
+    "build/eco2/lp/rtl/reset_stage.sv",
+    "build/eco2/lp/rtl/reset_sync.sv",
+    "build/eco2/lp/rtl/sample_gearbox.sv",
+    "build/eco2/lp/rtl/sram_256x48.sv",
+    "build/eco2/lp/rtl/sram_256x64.sv",
+    "build/eco2/lp/rtl/sync_bit.sv",
+    "build/eco2/lp/rtl/tile_dispatch.sv",
+    "build/eco2/lp/rtl/unwrap_engine.sv",
+    "build/eco2/lp/rtl/visited_flags.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,7 +55,7 @@
   "bench": {
     "top": "puu_tb",
     "files": [
-      "build/eco1/src/tb/puu_tb.sv"
+      "build/eco2/lp/tb/puu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,11 +73,12 @@
       "+test=reset_host",
       "+test=reset_sweep",
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
-      "+test=reset_pdv +seed=7 +verilator+rand+reset+2"
+      "+test=reset_pdv +seed=7 +verilator+rand+reset+2",
+      "+test=tile_end"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/puu_model.py",
+  "model": "build/eco2/lp/model/puu_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist"

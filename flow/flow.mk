@@ -55,9 +55,10 @@ stage_source_4_1_cts = 4_0_spares
 stage_script_4_0_spares = flow/spare_sites.py
 endif
 
-# An ECO level (REVISION=base_eco1) starts from its revision's released routed database and has stages of
-# its own, whose last writes the released flow's final files (6_final.*).
-ECO_OF = $(patsubst %_eco1,%,$(filter %_eco1,$(REVISION)))
+# The ECO level final_eco1 starts from the final revision's released routed database and has stages of
+# its own, whose last writes the released flow's final files (6_final.*). The level base_eco1, which carries
+# ECO 2 as well, is laid out from synthesis like a revision.
+ECO_OF = $(patsubst %_eco1,%,$(filter final_eco1,$(REVISION)))
 
 .SECONDEXPANSION:
 ifeq ($(ECO_OF),)

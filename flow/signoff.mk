@@ -1,4 +1,4 @@
-# Whole sign-off of both revisions, their ECO 1 levels, the low-power level and the spare-cell level, as a
+# Whole sign-off of both revisions, their ECO levels, the low-power level and the spare-cell level, as a
 # release
 
 REVISIONS = base final
@@ -8,34 +8,27 @@ SIGNOFF_LOG = $(BUILD)/signoff/make_signoff.log
 
 # Every step runs even when an earlier one failed, so that one run lists all the open work. A level that
 # did not build is not given to the sign-off command, and make exits 1 at the end if any step failed or
-# any verdict was short of SIGNOFF PASS. The two revisions build side by side, eight threads each, each
-# followed by its ECO level on the layout just built. The low-power level follows base_eco1, since its
-# frozen check reads the base revision's routed layout, and the spare-cell level, laid out from the
-# low-power level's netlist, follows it. The sign-off runs follow one at a time with most of
-# the machine, since each takes much of its memory, and the project's own checks come last. Each step's
-# time goes to the log. A release run compares its figures with runs/signoff.csv and refuses to write
-# them, so the record comes from an earlier whole run with --record.
+# any verdict was short of SIGNOFF PASS. The layouts build in two chains side by side, eight threads each:
+# the base revision, then base_eco1 and the low-power level final_lp from synthesis, and the final revision,
+# then its ECO level final_eco1 on the layout just built and the spare-cell level final_spare from
+# synthesis. The sign-off runs follow one at a time with most of the machine, since each takes much of its
+# memory, and the project's own checks come last. Each step's time goes to the log. A release run compares
+# its figures with runs/signoff.csv and refuses to write them, so the record comes from an earlier whole
+# run with --record.
 signoff:
 	@mkdir -p $(BUILD)/signoff; : > $(SIGNOFF_LOG); \
 	stamp() { echo "$$(date -u +%H:%M:%S) $$*" | tee -a $(SIGNOFF_LOG); }; \
 	failed=""; \
 	stamp "layouts of $(REVISIONS), side by side"; \
-	rm -rf $(BUILD)/eco1 $(BUILD)/lp; \
+	rm -rf $(BUILD)/eco1 $(BUILD)/lp $(BUILD)/eco2; \
 	for revision in $(REVISIONS); do \
-		( $(MAKE) --no-print-directory clean REVISION=$$revision; \
-		  $(MAKE) --no-print-directory clean REVISION=$${revision}_eco1; \
-		  $(MAKE) --no-print-directory gds views REVISION=$$revision > $(BUILD)/signoff/build_$$revision.log 2>&1 \
-			|| touch $(BUILD)/signoff/build_$$revision.failed; \
-		  $(MAKE) --no-print-directory eco views REVISION=$${revision}_eco1 \
-			> $(BUILD)/signoff/build_$${revision}_eco1.log 2>&1 || touch $(BUILD)/signoff/build_$${revision}_eco1.failed; \
-		  if [ $$revision = base ]; then \
-			$(MAKE) --no-print-directory clean REVISION=final_lp; \
-			$(MAKE) --no-print-directory gds views REVISION=final_lp > $(BUILD)/signoff/build_final_lp.log 2>&1 \
-				|| touch $(BUILD)/signoff/build_final_lp.failed; \
-			$(MAKE) --no-print-directory clean REVISION=final_spare; \
-			$(MAKE) --no-print-directory gds views REVISION=final_spare > $(BUILD)/signoff/build_final_spare.log 2>&1 \
-				|| touch $(BUILD)/signoff/build_final_spare.failed; \
-		  fi ) & \
+		if [ $$revision = base ]; then chain="base base_eco1 final_lp"; else chain="final final_eco1 final_spare"; fi; \
+		( for level in $$chain; do \
+			$(MAKE) --no-print-directory clean REVISION=$$level; \
+			target=gds; [ $$level = final_eco1 ] && target=eco; \
+			$(MAKE) --no-print-directory $$target views REVISION=$$level > $(BUILD)/signoff/build_$$level.log 2>&1 \
+				|| touch $(BUILD)/signoff/build_$$level.failed; \
+		  done ) & \
 	done; \
 	wait; \
 	for revision in $(LEVELS); do \
@@ -66,6 +59,8 @@ signoff:
 	$(MAKE) --no-print-directory lef_compare >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed lef_compare"; \
 	stamp "make proofs"; \
 	$(MAKE) --no-print-directory proofs >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed proofs"; \
+	stamp "make test_eco2"; \
+	$(MAKE) --no-print-directory test_eco2 >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed test_eco2"; \
 	stamp "make eco1_cases_check"; \
 	$(MAKE) --no-print-directory eco1_cases_check >> $(SIGNOFF_LOG) 2>&1 || failed="$$failed eco1_cases_check"; \
 	stamp "make equiv_patch"; \

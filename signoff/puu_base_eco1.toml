@@ -1,4 +1,4 @@
-# Yarmouth-PUU, base revision with ECO 1 (quality in the output pixel word)
+# Yarmouth-PUU, base revision with ECO 1 (quality in the output pixel word) and ECO 2
 include = "signoff/puu_base_eco1.limits.toml"
 design = "designs/puu_base_eco1.json"
 
@@ -7,77 +7,11 @@ synth = "build/base_eco1/1_synth.v"
 def = "build/base_eco1/6_final.def"
 gds = "build/base_eco1/6_final.gds"
 
-# The ECO is made on the released routed layout, which must stay as it was but for the ECO's own cells
+# Laid out again from synthesis with ECO 2, in the base revision's outline with its pins
 [frozen]
 start = "build/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The released logic that the ECO stage removes as dead once the changed registers take their new inputs,
-# as its list build/base_eco1/eco/removed_cells.txt gives it
-except = [
-    "_130115_",
-    "_130549_",
-    "_130625_",
-    "_130626_",
-    "_130627_",
-    "_130628_",
-    "_130629_",
-    "_130630_",
-    "_130631_",
-    "_130678_",
-    "_130679_",
-    "_130680_",
-    "_130681_",
-    "_130682_",
-    "_130683_",
-    "_130684_",
-    "_130743_",
-    "_130744_",
-    "_130745_",
-    "_130746_",
-    "_130747_",
-    "_130748_",
-    "_130749_",
-    "_130799_",
-    "_130800_",
-    "_130801_",
-    "_130802_",
-    "_130803_",
-    "_130804_",
-    "_130805_",
-    "_130818_",
-    "_130888_",
-    "_130889_",
-    "_130890_",
-    "_130891_",
-    "_130892_",
-    "_130893_",
-    "_130894_",
-    "_130939_",
-    "_130940_",
-    "_130941_",
-    "_130942_",
-    "_130943_",
-    "_130944_",
-    "_130945_",
-    "_130994_",
-    "_130995_",
-    "_130996_",
-    "_130997_",
-    "_130998_",
-    "_130999_",
-    "_131000_",
-    "_131042_",
-    "_131043_",
-    "_131044_",
-    "_131045_",
-    "_131046_",
-    "_131047_",
-    "_131048_",
-    "fanout137633",
-    "fanout137792",
-    "rebuffer118982",
-]
-reason = "ECO 1 is a change on the released layout of release 1.0: its ports, pins, outline and the place of every released cell stay as released"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the level replaces the base revision at the top level, so its ports, pin shapes, pin order, die and core must be the base revision's"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Yarmouth-PUU, final revision with ECO 1, low-power implementation with spare cells
+# Yarmouth-PUU, final revision with ECO 1 and ECO 2, low-power implementation with spare cells
 include = "signoff/puu_final_spare.limits.toml"
 design = "designs/puu_final_spare.json"
 

@@ -17,7 +17,7 @@ KEEPOUT_ROUTING_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 
 # The specification starts the base at 57% and the final near 62%, and the check allows two points either
 # way. The range comes from the specification alone, never from the flow's settings.
-UTILIZATION_START = {"base": 57.0, "final": 62.0, "final_lp": 62.0, "final_spare": 62.0}
+UTILIZATION_START = {"base": 57.0, "base_eco1": 57.0, "final": 62.0, "final_lp": 62.0, "final_spare": 62.0}
 UTILIZATION_SPREAD = 2.0
 
 WEST_PINS = [r"s_axis_.*"]
