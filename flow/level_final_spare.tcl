@@ -31,3 +31,17 @@ set spare_row_width 16.0
 # later stages' legalization
 set spare_placed_limits {140.0 240.0}
 set spare_rounds 3
+
+# Timing repair after the tree
+# The push decision's paths from the bucket heads ended up to 0.40 ns short after routing with two skew
+# buffers, and push_v1 0.17 ns short with none, while every path from these registers had 0.44 ns or more
+# to spare. Four buffers take their clock about 0.4 ns later at the slow corner.
+set skewed_registers {push_h0* push_v0* visited_h1* beat_visited* push_v1*}
+set skew_buffers 4
+
+# Repair on the routed database: a push decision register that still misses setup takes its clock up to two
+# buffers later (about 0.1 ns each at the slow corner), while the paths from it keep 0.2 ns to spare
+set eco_skew_registers {gen_engine*.u_engine.push_* gen_engine*.u_engine.visited_h1* gen_engine*.u_engine.beat_visited*}
+set eco_skew_stages 2
+set eco_skew_step 0.1
+set eco_skew_room 0.2
