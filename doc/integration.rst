@@ -41,7 +41,8 @@ of its own. Each reset must be held low for at least 16 cycles of the slower run
 clock cycles, so both clocks should be running while either reset is held. A reset of one domain alone
 is allowed and its effect on the two streams is given in the interface specification. When
 ``test_mode`` is 1 the synchronizers and the units' release registers are bypassed and the resets act
-directly. Both resets must stay high while the scan chains shift.
+directly, and Scan below gives when they may change. Both resets must stay high while the scan chains
+shift.
 
 Keep-out and layers
 -------------------
@@ -77,10 +78,12 @@ from the south edge to the north edge. The straps under the keep-out stop at y =
 supply is joined to ``VDD`` inside the block. The top level should connect its TopMetal2 grid to every
 strap along its length.
 
-The block's share of the static IR drop is 3% (36 mV) per rail, counted from its TopMetal1 pins to any
-cell. Drops at the two levels add, so the chip's drop from its pads to these pins must fit in the
-chip's own budget on top of the block's 36 mV. The README gives the block's power and its drop, from
-the workload's activity and with the straps fed along their length.
+The specification allows a static IR drop of 3% (36 mV) per rail from the chip's pads to any cell, and
+the drops of the chip and the block add. The block's share is 1.5% (18 mV) per rail, counted from its
+TopMetal1 pins to any cell, and the other 18 mV is the chip's, from its pads to these pins. In release
+1.3's sign-off runs the worst rail of each of the six levels dropped 0.082% to 0.131% (1.0 to 1.6 mV, run
+record "Release 1.3: clean make signoff of six levels"). The README gives the block's power and its drop,
+from the workload's activity and with the straps fed along their length.
 
 Scan
 ----
@@ -88,9 +91,12 @@ Scan
 Every flop is a scan flop, in eight chains. Chains 0 to 6 are on ``core_clk`` and are balanced by
 length. Chain 7 holds the ``host_clk`` flops. No chain crosses a clock domain. Every clock gate is
 forced open by ``scan_en``. Two modes are constrained, functional (``scan_en`` = 0, ``test_mode`` = 0)
-and scan shift at 25 MHz on both clocks (``scan_en`` = 1, ``test_mode`` = 1). Chains 0 to 6 hold 1,959
-or 1,960 flops in the base revision and 2,251 or 2,252 in the final one, and chain 7 holds 95 in both.
-The chains' order is written with each layout (``scan_chains.txt``).
+and scan shift at 25 MHz on both clocks (``scan_en`` = 1, ``test_mode`` = 1, both resets held at 1). With
+``test_mode`` high each reset pin clears every register of its domain directly, and neither mode times a
+reset release or a change of ``scan_en`` then. With ``test_mode`` high, the resets and ``scan_en`` must
+therefore change only while both clocks are stopped. Chains 0 to 6 hold 1,959 or 1,960 flops in the base
+revision and 2,251 or 2,252 in the final one, and chain 7 holds 95 in both. The chains' order is written
+with each layout (``scan_chains.txt``).
 
 Hand-off views
 --------------
@@ -283,6 +289,24 @@ asynchronous clear alone. That is what silicon does, but a simulation of the net
 reset a falling edge (from 1 or x to 0). One that starts with a reset already low, in a simulator that sees
 no edge at time zero, leaves those registers at their start values until their gate opens.
 
+ECO 2: tile flushing and host reset
+-----------------------------------
+
+ECO 2 mends three points of the stream's behaviour, with no change to the ports, the formats or the timing
+budgets. A PDV-ranked tile leaves the front end without any later input, so a tile is never held inside
+while the source pauses, and a tile cut by a configuration packet can no longer stop the block. A beat with
+TUSER high inside a tile ends the tile once it is taken, even while its packet then waits for a bank. The
+output mux sends one tile at a time, so a host reset cuts at most the tile being sent and the host stream
+restarts at the next one. The cost is a wait of up to 71 core cycles for any tile that follows a
+PDV-ranked one (interface specification, Back-pressure) and one idle cycle of the output mux at each tile
+boundary, neither of which lowers the throughput.
+
+The levels for new designs carry it: ``base_eco1`` (the base revision with ECO 1) and ``final_spare`` (the
+final revision with ECO 1, the power patch and the spares). Both are laid out again from synthesis, in
+the same outline with the same pins and LEF abstract, so each replaces its earlier release at the top
+without a change there. Their scan chain order is new, as written with each layout. The levels base,
+final, final_eco1 and final_lp are left as released and do not carry it.
+
 Limits of the release
 ---------------------
 
@@ -294,11 +318,12 @@ the GDS has no metal fill beyond the filler cells.
 Spare-cell level
 ----------------
 
-``final_spare`` is final_lp's netlist and layout settings with about 220 clusters of unused cells placed
-over every standard-cell region, so that a later fix of a few tens of gates can be made in metal and vias
-alone. Its ports, pins, LEF abstract, formats, timing budgets and scan chains are final_lp's, and it
-replaces final_lp at the top without a change there (``make views REVISION=final_spare``). Its routed
-netlist is proved equal to its RTL, which is final_lp's.
+``final_spare`` is final_lp's RTL with ECO 2, laid out with final_lp's settings and about 220 clusters of
+unused cells placed over every standard-cell region, so that a later fix of a few tens of gates can be
+made in metal and vias alone. Its ports, pins, LEF abstract, formats and timing budgets are final_lp's,
+and it replaces final_lp at the top without a change there (``make views REVISION=final_spare``). Its
+routed netlist is proved equal to its RTL, and its scan chains hold final_lp's flops in the order of its
+own ``scan_chains.txt``.
 
 The spares are ``sg13g2`` inverters, NAND2, NOR2, A21OI, O21AI, XNOR2, MUX2, BUF_4, antenna diodes and, in
 about 95 clusters, a ``dfrbpq_1`` flip-flop. Their inputs are tied low through ``sg13g2_tielo`` cells and

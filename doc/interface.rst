@@ -196,15 +196,16 @@ The PUU counts the beats of each tile.
   the next beat with TLAST, are taken and dropped, and the tile is flagged. A beat with TUSER high ends the
   dropping and starts a configuration packet.
 * A beat with TUSER high inside a tile ends the tile as an early TLAST would (padded and flagged), and
-  starts a configuration packet.
+  starts a configuration packet. The tile ends once that beat is taken, even while the packet then waits
+  for its bank.
 
 A flagged tile leaves with ``m_axis_tuser`` high on all its beats. So does a tile that follows a discarded
 configuration packet.
 
 Back-pressure. ``s_axis_tready`` is low while the core domain is in reset, while a configuration packet
 waits for its bank, and while the pipeline is stalled. The pipeline stalls while the engine that the next
-tile goes to is still busy. In the final revision it also stalls for up to 71 core cycles when a tile with
-Q = 0 follows a tile with Q = 1, while the PDV quality finishes the earlier tile.
+tile goes to is still busy. In the final revision it also stalls for up to 71 core cycles when a tile of
+either quality select follows a tile with Q = 1, while the PDV quality finishes the earlier tile.
 
 Phase extraction
 ----------------
@@ -231,9 +232,9 @@ where ``>>>`` is an arithmetic right shift, the right-hand sides use the old x a
 round(65536 atan(2^-i) / (2 pi)). The wrapped phase P is the final z (unsigned 16 bits, units of
 2 pi / 65536), and the final x is the scaled magnitude X (0 <= X < 2^18).
 
-Modulation. With t = L - 32, the modulation is D = min(65535, X << t) when t >= 0, else X >> -t. D
-rescales the CORDIC's output by the normalization shift, so the same fringe at twice the intensity gives
-twice the modulation.
+Modulation. With t = L - 32, the modulation is D = min(65535, X << t) when t >= 0, else
+min(65535, X >> -t). D rescales the CORDIC's output by the normalization shift, so the same fringe at
+twice the intensity gives twice the modulation.
 
 Mask. A pixel is masked when D < T, and every padding pixel is masked.
 
@@ -324,20 +325,24 @@ With eight lanes and five steps the PUU sustains one tile per at most 1,450 core
 output in steady state with the host always ready. Each lane takes one sample per cycle, so a pixel of N
 steps takes ceil(N / LANES) cycles.
 
+A tile needs no later input. Once its last beat is taken it is unwrapped and sent whatever the input does
+next. With the host ready its first beat leaves within four core cycles a pop plus 1,440 cycles after its
+last input beat or after the last beat of the tile before it leaves, whichever is later.
+
 Clock domains and resets
 ------------------------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. It is
-also synchronized into the other domain, where it acts on the output FIFO. In the core domain every unit
-then takes the reset from a release register of its own, one ``core_clk`` edge after the synchronizer, so
-all core units leave reset on the same edge. When ``test_mode`` is 1 the synchronizers and the release
-registers are bypassed.
+The two clocks may run at any ratio up to their rated frequencies. Each reset is asserted asynchronously
+and released through a two-flop synchronizer in its own domain. It is also synchronized into the other
+domain, where it acts on the output FIFO. In the core domain every unit then takes the reset from a release
+register of its own, one ``core_clk`` edge after the synchronizer, so all core units leave reset on the
+same edge. When ``test_mode`` is 1 the synchronizers and the release registers are bypassed.
 
 Minimum length. Each reset must be held low for at least 16 cycles of the slower running clock, which is
 160 ns in functional operation and 640 ns in the scan modes. Both clocks must run while either reset is
 held, because the other domain's copy of the reset empties the FIFO and, after a core reset, sends the
-closing beat. The 16 cycles cover both synchronizers, the FIFO flush in the other domain and the skid
-buffers.
+closing beat. Outside resets either clock may stop and restart, and nothing is lost. The 16 cycles cover
+both synchronizers, the FIFO flush in the other domain and the skid buffers.
 
 .. list-table::
    :header-rows: 1
@@ -348,17 +353,20 @@ buffers.
      - The core domain returns to its reset state: every tile in the pipeline and the engines is lost, and
        the configuration returns to the standard four-step one. ``s_axis_tready`` is low from the assertion
        until after the release. In the host domain the FIFO is emptied. The host side completes the beat
-       that it is presenting. A tile is open when at least one of its beats has been presented and its TLAST
-       beat has not been transferred. If a tile is still open once that beat is transferred, the host side
-       sends one closing beat with both pixel words 0x0100_0000 (masked), TLAST and TUSER high, so that the
-       host sees the cut tile end. Otherwise no closing beat is sent. Beats still in the FIFO are lost.
+       that it is presenting. A tile is open when at least one of its beats has been presented since the
+       last host reset and its TLAST beat has not been transferred. If a tile is still open once that beat
+       is transferred, the host side sends one closing beat with both pixel words 0x0100_0000 (masked),
+       TLAST and TUSER high, so that the host sees the cut tile end. Otherwise no closing beat is sent.
+       Beats still in the FIFO are lost.
    * - host reset alone
      - The host domain returns to its reset state and ``m_axis_tvalid`` is low. The FIFO is emptied. The core
        side drops the rest of the tile that it was sending, and starts no further tile until the reset's
        copy in the core domain is released. Tiles, or parts of tiles, that were in the FIFO are lost. The
-       host stream restarts at the first beat of the next tile in arrival order after the cut one (after the
-       last tile written whole into the FIFO, when no tile was being sent). Unwrapping goes on meanwhile,
-       and the input stalls once all engines hold finished tiles.
+       FIFO and the output register hold up to 17 beats, and the core side up to two more. The host stream
+       restarts at the first beat of the next tile in arrival order after the cut one (after the last tile
+       written whole into the FIFO, when no tile was being sent). A tile is being sent from the cycle the
+       core side takes its first beat until its last beat is written into the FIFO. Unwrapping goes on
+       meanwhile, and the input stalls once all engines hold finished tiles.
    * - both resets
      - Both domains return to their reset states.
 
@@ -378,11 +386,16 @@ from before the assertion until 40 ``host_clk`` cycles after the release takes t
 after the release, and the closing beat is loaded on the same edge.
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during core
-reset, and ``m_axis_tvalid`` is low during host reset. After a core reset the first beat is accepted no
-earlier than the third ``core_clk`` edge after the release, and after a host reset ``m_axis_tvalid`` rises
-no earlier than the third ``host_clk`` edge after the release. These bounds hold in the functional mode.
-With ``test_mode`` high the reset synchronizers and the release registers are bypassed, and the first beat
-after a core reset is accepted on the second ``core_clk`` edge after the release.
+reset, and ``m_axis_tvalid`` is low during host reset. After a core reset ``s_axis_tready`` rises on the
+fourth ``core_clk`` edge after the release, or the fifth when the release falls close to the first, so the
+first beat is accepted on the fifth or sixth. After a host reset ``m_axis_tvalid`` rises no earlier than the
+third ``host_clk`` edge after the release. These bounds hold in the functional mode.
+
+With ``test_mode`` high, the resets and ``scan_en`` must change only while both clocks are stopped,
+because each reset pin then clears every register of its domain directly and no constrained mode times
+such a release or a change of ``scan_en``. With ``test_mode`` high and ``scan_en`` low the block works as in
+functional operation, but its resets act directly, and the first beat after a core reset is accepted on the
+second ``core_clk`` edge after the release.
 
 Where requests meet
 -------------------

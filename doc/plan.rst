@@ -77,14 +77,15 @@ no throughput loss. Its line buffer is flushed at the end of every tile, because
 tile before an idle input would wait for pixels that never come. Tiles that rank by modulation go from
 the quality stages straight to the output buffer, so the line carries no key.
 
-A modulation-ranked tile must not overtake the tail of a PDV-ranked tile that is still in the line.
-While such a tile's next pixel would meet a tail there, the front end is held and the line steps on
-alone until the tail has left. The drain costs at most the line's 71 cycles (more only while dispatch
-also stalls), and it happens only where a modulation-ranked tile follows a PDV-ranked one. In the
-testbench's configuration run, for example, the five-step tile after the three-step PDV tile is held
-for 71 cycles. A PDV-ranked tile after a modulation-ranked one simply enters the line. The hold is
-decided a cycle ahead and folded into the advance register, so the advance that reaches the whole
-front end still comes straight from one flop.
+No pixel of a later tile may enter or overtake the line while the tail of a PDV-ranked tile is still
+in it. While the next pixel would meet such a tail, the front end is held and the line steps on alone
+until the tail has left, so a finished tile leaves the line whatever the input does next. The drain costs
+at most the line's 71 cycles (more only while dispatch also stalls), and it happens wherever any tile
+follows a PDV-ranked one. In the testbench's configuration run, for example, the five-step tile after the
+three-step PDV tile is held for 71 cycles. At eight lanes and five steps a tile takes 640 cycles to come
+in, so the drain stays well inside the engines' 1,282 cycles a tile and costs no throughput. A tile after
+a modulation-ranked one is not held. The hold is decided a cycle ahead and folded into the advance
+register, so the advance that reaches the whole front end still comes straight from one flop.
 
 Dispatch keeps the best unmasked pixel of each tile (first in raster order on a tie) as the start
 pixel. A tile with no unmasked pixel goes straight to unload, and every pixel leaves flagged.
@@ -203,6 +204,8 @@ Core reset alone  Clears the core domain. Its copy in the host domain holds both
 Host reset alone  Clears the host domain. Its copy in the core domain holds both FIFO pointers at zero.
                   The output mux finishes dropping the cut tile and starts no other tile until the copy is
                   released, so the host stream restarts at a tile boundary however long the reset lasts.
+                  The mux takes a tile's first beat only once its two-entry slice is empty, so the slice
+                  never holds beats of two tiles and a host reset cuts one tile at most.
 Reset release     The core synchronizer drives about 20 release registers (``reset_stage``), one in each
                   unit: ingest, gearbox, each lane, lane sum, CORDIC, quality, dispatch, each engine and
                   the output side. Each unit's reset net then spans that unit, and every unit leaves
@@ -415,12 +418,14 @@ Metal5     horizontal straps 2.0 um wide every 20 um over the    picks up the SR
 
 Straps that meet the keep-out stop at y = 1,410, and the rows under the keep-out end before it.
 
-The static drop is held to 3% (36 mV) per rail, measured from the block's supply pins. A strap has
-0.021 / 2.2 = 0.0095 ohm/um and carries the current of a 75.6 um wide column. A strap cut by the
-keep-out is fed from the south only, over 1,410 um, so its drop is J x 75.6 x 0.0095 x 1410^2 / 2 =
-714,000 J (J in A/um2). At the workload's 115 mW over 4.33 mm2, J is 2.2e-8 A/um2 and that drop is 16 mV
-(1.3%), the worst case if the block were fed at the strap ends alone. The block is fed along its
-TopMetal1 pins, and sign-off measures far less than that (see the README). A top level that connects
+The specification allows 3% (36 mV) of static drop per rail from the chip's pads to any cell. The drops of
+the chip and the block add, so the block takes half, 1.5% (18 mV) per rail measured from its supply pins,
+and the chip's grid from its pads to those pins takes the other 18 mV. A strap has 0.021 / 2.2 =
+0.0095 ohm/um and carries the current of a 75.6 um wide column. A strap cut by the keep-out is fed from
+the south only, over 1,410 um, so its drop is J x 75.6 x 0.0095 x 1410^2 / 2 = 714,000 J (J in A/um2).
+At the workload's 115 mW over 4.33 mm2, J is 2.2e-8 A/um2 and that drop is 16 mV (1.3%), the worst case
+if the block were fed at the strap ends alone, and still inside the block's 18 mV. The block is fed along
+its TopMetal1 pins, and sign-off measures far less than that (see the README). A top level that connects
 TopMetal2 along the straps lowers the drop further.
 
 Size

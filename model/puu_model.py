@@ -94,7 +94,7 @@ def extract_pixel(samples, config):
     if rescale >= 0:
         modulation = min(65535, magnitude_out << rescale)
     else:
-        modulation = magnitude_out >> -rescale
+        modulation = min(65535, magnitude_out >> -rescale)
 
     masked = modulation < config.threshold
     key = min(255, (modulation * config.scale) >> 16)
