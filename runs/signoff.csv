@@ -18,19 +18,19 @@ puu_base,wire_length_um,6.63064e+06
 puu_base_eco1,bench_cycles_per_tile,1282
 puu_base_eco1,bench_steady_end_ns,144044
 puu_base_eco1,bench_steady_start_ns,75704
-puu_base_eco1,cell_area_um2,1.87025e+06
+puu_base_eco1,cell_area_um2,1.90807e+06
 puu_base_eco1,core_area_um2,4.28854e+06
 puu_base_eco1,die_area_um2,4.3296e+06
 puu_base_eco1,excepted_endpoints,14060
 puu_base_eco1,exceptions,14
-puu_base_eco1,hold_slack_ns,0.131
+puu_base_eco1,hold_slack_ns,0.096658
 puu_base_eco1,max_delays_ns,6.666
 puu_base_eco1,period_ns,6.666
-puu_base_eco1,power_mw,118.008
-puu_base_eco1,setup_slack_ns,0.16389
-puu_base_eco1,synth_cells,102796
+puu_base_eco1,power_mw,118.025
+puu_base_eco1,setup_slack_ns,0.127457
+puu_base_eco1,synth_cells,102456
 puu_base_eco1,timed_endpoints,72446
-puu_base_eco1,wire_length_um,6.86017e+06
+puu_base_eco1,wire_length_um,6.91011e+06
 puu_final,bench_cycles_per_tile,1282
 puu_final,bench_steady_end_ns,144044
 puu_final,bench_steady_start_ns,75704
