@@ -87,6 +87,10 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/picture.tcl > $(STAGE_DIR)/$*_picture.log 2>&1 \
 		|| { tail -20 $(STAGE_DIR)/$*_picture.log; exit 1; }
 
+# The routed picture at the size that runs/ keeps
+$(STAGE_DIR)/6_final_small.png: $(STAGE_DIR)/6_final.png
+	convert $< -resize 753x553 $@
+
 # Placement density map
 $(STAGE_DIR)/3_place_density.png: $(STAGE_DIR)/3_place.def flow/density.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit flow/density.tcl > $(STAGE_DIR)/3_place_density.log 2>&1 \
