@@ -89,7 +89,7 @@ $(STAGE_DIR)/%.png: $(STAGE_DIR)/%.def flow/picture.tcl
 
 # The routed picture at the size that runs/ keeps
 $(STAGE_DIR)/6_final_small.png: $(STAGE_DIR)/6_final.png
-	convert $< -resize 753x553 $@
+	convert $< -resize 753x553 -strip $@
 
 # Placement density map
 $(STAGE_DIR)/3_place_density.png: $(STAGE_DIR)/3_place.def flow/density.tcl
