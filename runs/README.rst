@@ -452,3 +452,36 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 121,510, 122,556, 135,178, 136,464, 130,681 and 133,192 routed (final_spare: 2,314 spares, 666
        ties)
      - final_spare 63.9% placed, floorplan check's measure
+   * - `eco2 <eco2.rst>`_, layouts with the release settings
+     - 1bf7526 working tree (``build/base_eco1``, ``build/final_spare``, 8 layout threads)
+     - base_eco1, final_spare (ECO 2)
+     - final database; push decision short after the routed-database repair
+     - flow -0.199, -0.399
+     - -0.793, -2.490
+     - flow +0.116, +0.108
+     - 0
+     - 0 (router)
+     - 125,511 and 135,043 without fill
+     - 57.2% and 63.9% placed, floorplan check's measure (the same placement in every run of a level)
+   * - `eco2 <eco2.rst>`_, four skew buffers with push_v1
+     - cadd4d5 (base_eco1), 8ca261e working tree (final_spare)
+     - base_eco1, final_spare
+     - final database; base_eco1 kept (sign-off slack +0.127 / +0.097)
+     - flow -0.087, -0.284
+     - -0.326, -1.775
+     - flow +0.084, +0.118
+     - 0
+     - 0 (router)
+     - 125,382 without fill (base_eco1)
+     - 57.2% placed (base_eco1), floorplan check's measure
+   * - `eco2 <eco2.rst>`_, final_spare with skew on the routed database, and whole runs
+     - 8ca261e (layouts); whole runs with ``--record`` on 8ca261e (base_eco1) and f731bd5 (final_spare)
+     - base_eco1, final_spare
+     - whole sign-off runs with ``--record``: SIGNOFF PASS puu_base_eco1, 30 checks, 118.0 mW; final_spare's run had passed every check but DRC, still running its extra rules at landing; spares check 14 of 14
+     - base_eco1 +0.127, final_spare +0.090 (sign-off, slow corner); flow -0.093 (final_spare)
+     - 0
+     - base_eco1 +0.097, final_spare +0.128 (sign-off, fast corner)
+     - 0
+     - 0 (router), 0 in the kit's deck with its extra rules on base_eco1; final_spare's not finished
+     - 125,370 and about 133,900 (flow's count of cells without fill) placed by sign-off's count (final_spare: 2,318 spares, 669 ties)
+     - 57.2% and 63.9% placed, floorplan check's measure

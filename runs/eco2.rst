@@ -108,3 +108,17 @@ extra rules, which shared the machine with the own checks and a second layout fo
 ::
 
    SIGNOFF PASS puu_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+final_spare's whole run with ``--record`` started after it, on commit f731bd5 (documents only after
+8ca261e). It had passed 28 checks when this record was written, all but the DRC deck's extra rules, which
+had run for over 100 minutes on one core, and the goals check after them, so its verdict is not known and
+the level is not yet signed off with ECO 2. Its rows in ``runs/signoff.csv`` are still release 1.3's.
+Sign-off's slack check alone on the same layout passed, setup +0.090 ns and hold +0.128 ns, and from the
+run's own reports the IR drop is 0.105% (1.3 mV on VSS), coverage and mutants pass (27 of 30 and 17 of
+20), and gatesim passes 24 of 24.
+
+Own checks on the build of commit 8ca261e, both levels: ``make checks``, ``make equiv``, ``make
+views_check`` (12 of 12), ``make model_check`` (54 of 54, largest 1.6% and 1.8% of the period), and for
+the tree ``make lef_compare`` (six abstracts equal), ``make proofs``, ``make eco1_cases_check``, ``make
+equiv_patch``, ``make test_eco2`` (14 of 14 on each level) and ``make test_eco2_bad`` (every expected
+failure). All passed. ``make cases`` with the clipped model wrote every case file unchanged.
