@@ -475,13 +475,13 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 125,382 without fill (base_eco1)
      - 57.2% placed (base_eco1), floorplan check's measure
    * - `eco2 <eco2.rst>`_, final_spare with skew on the routed database, and whole runs
-     - 8ca261e (layouts); whole runs with ``--record`` on 8ca261e (base_eco1) and f731bd5 (final_spare)
+     - 8ca261e (layouts); whole runs with ``--record`` on 8ca261e (base_eco1) and 98d329b (final_spare)
      - base_eco1, final_spare
-     - whole sign-off runs with ``--record``: SIGNOFF PASS puu_base_eco1, 30 checks, 118.0 mW; final_spare's run had passed every check but DRC, still running its extra rules at landing; spares check 14 of 14
+     - whole sign-off runs with ``--record``: SIGNOFF PASS puu_base_eco1, 30 checks, 118.0 mW; SIGNOFF PASS puu_final_spare, 30 checks, 71.6 mW; spares check 14 of 14
      - base_eco1 +0.127, final_spare +0.090 (sign-off, slow corner); flow -0.093 (final_spare)
      - 0
      - base_eco1 +0.097, final_spare +0.128 (sign-off, fast corner)
      - 0
-     - 0 (router), 0 in the kit's deck with its extra rules on base_eco1; final_spare's not finished
-     - 125,370 and about 133,900 (flow's count of cells without fill) placed by sign-off's count (final_spare: 2,318 spares, 669 ties)
+     - 0 (router), 0 in the kit's deck with its extra rules on both
+     - 125,370 and 133,901 placed by sign-off's count (final_spare: 2,318 spares, 669 ties)
      - 57.2% and 63.9% placed, floorplan check's measure

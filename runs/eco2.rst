@@ -109,13 +109,27 @@ extra rules, which shared the machine with the own checks and a second layout fo
 
    SIGNOFF PASS puu_base_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-final_spare's whole run with ``--record`` started after it, on commit f731bd5 (documents only after
-8ca261e). It had passed 28 checks when this record was written, all but the DRC deck's extra rules, which
-had run for over 100 minutes on one core, and the goals check after them, so its verdict is not known and
-the level is not yet signed off with ECO 2. Its rows in ``runs/signoff.csv`` are still release 1.3's.
-Sign-off's slack check alone on the same layout passed, setup +0.090 ns and hold +0.128 ns, and from the
-run's own reports the IR drop is 0.105% (1.3 mV on VSS), coverage and mutants pass (27 of 30 and 17 of
-20), and gatesim passes 24 of 24.
+final_spare's whole run with ``--record`` ran alone after it, on commit 98d329b (after 8ca261e only
+documents, run records and the make rule for the small layout picture), and took 128 minutes, about 110
+of them one of the DRC deck's extra rule files on one core:
+
+::
+
+   SIGNOFF PASS puu_final_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.090 ns (slow corner), hold +0.128 ns (fast corner) and +0.305 ns (slow), shift mode
+setup +4.497 ns, 71.6 mW on the workload, IR drop 0.105% (1.3 mV, VSS) against 1.5%, 0 DRC errors in 862
+rules, 133,901 cells placed, coverage 99.24% of lines and 97.41% of branches, mutants 27 of 30 (2 more
+proved equivalent) and 17 of 20 (1 more), gatesim 24 of 24 items, bench 1,282 cycles a tile. Sign-off's
+clock skew figure is 0.94 ns (0.61 in release 1.3), with the push decision registers clocked four to six
+buffers late; port skew 0.197 ns at most (limit 0.5). An earlier whole run on commit f731bd5, of the same
+layout, was stopped after 28 checks had passed, with DRC's extra rules still
+running; it wrote no rows.
+
+The four levels without ECO 2 were not run whole again under the 1.5% IR-drop limit. Sign-off's ir check
+alone (``--only ir``, each with its own output folder, no sign-off) on their builds at commit 98d329b
+passed with release 1.3's figures: base 0.117% (VDD) and 0.115% (VSS), final 0.130% and 0.111%,
+final_eco1 0.131% and 0.115%, final_lp 0.078% and 0.085%.
 
 Own checks on the build of commit 8ca261e, both levels: ``make checks``, ``make equiv``, ``make
 views_check`` (12 of 12), ``make model_check`` (54 of 54, largest 1.6% and 1.8% of the period), and for

@@ -82,16 +82,16 @@ puu_final_lp,wire_length_um,6.68422e+06
 puu_final_spare,bench_cycles_per_tile,1282
 puu_final_spare,bench_steady_end_ns,144044
 puu_final_spare,bench_steady_start_ns,75704
-puu_final_spare,cell_area_um2,2.11596e+06
+puu_final_spare,cell_area_um2,2.12486e+06
 puu_final_spare,core_area_um2,4.28854e+06
 puu_final_spare,die_area_um2,4.3296e+06
 puu_final_spare,excepted_endpoints,16109
 puu_final_spare,exceptions,14
-puu_final_spare,hold_slack_ns,0.122546
+puu_final_spare,hold_slack_ns,0.127776
 puu_final_spare,max_delays_ns,6.666
 puu_final_spare,period_ns,6.666
-puu_final_spare,power_mw,71.8583
-puu_final_spare,setup_slack_ns,0.184971
-puu_final_spare,synth_cells,105762
+puu_final_spare,power_mw,71.6392
+puu_final_spare,setup_slack_ns,0.089648
+puu_final_spare,synth_cells,105335
 puu_final_spare,timed_endpoints,84909
-puu_final_spare,wire_length_um,6.75675e+06
+puu_final_spare,wire_length_um,6.76087e+06
