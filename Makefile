@@ -28,6 +28,7 @@ include eco/eco.mk
 include flow/power.mk
 include lowpower/lowpower.mk
 include eco/eco2.mk
+include tests/eco2_data/eco2_data.mk
 include flow/spares.mk
 include tests/spares/spares.mk
 
