@@ -485,3 +485,14 @@ its release run recorded, and the rest is read from its DEF with the floorplan c
      - 0 (router), 0 in the kit's deck with its extra rules on both
      - 125,370 and 133,901 placed by sign-off's count (final_spare: 2,318 spares, 669 ties)
      - 57.2% and 63.9% placed, floorplan check's measure
+   * - `eco2 <eco2.rst>`_, final_lp again under the 1.5% IR-drop limit
+     - 76c1094 (release 1.3's layout, built again)
+     - final_lp
+     - whole sign-off run with ``--record``: SIGNOFF PASS puu_final_lp, 30 checks, 72.1 mW, IR 0.085%; rows unchanged
+     - +0.144 (sign-off, slow corner)
+     - 0
+     - +0.109 (sign-off, fast corner)
+     - 0
+     - 0 (router), 0 in the kit's deck with its extra rules
+     - as release 1.3
+     - as release 1.3

@@ -126,10 +126,18 @@ buffers late; port skew 0.197 ns at most (limit 0.5). An earlier whole run on co
 layout, was stopped after 28 checks had passed, with DRC's extra rules still
 running; it wrote no rows.
 
-The four levels without ECO 2 were not run whole again under the 1.5% IR-drop limit. Sign-off's ir check
-alone (``--only ir``, each with its own output folder, no sign-off) on their builds at commit 98d329b
-passed with release 1.3's figures: base 0.117% (VDD) and 0.115% (VSS), final 0.130% and 0.111%,
-final_eco1 0.131% and 0.115%, final_lp 0.078% and 0.085%.
+Of the four levels without ECO 2, final_lp was run whole again under the 1.5% IR-drop limit, alone after
+final_spare's run, with ``--record`` on commit 76c1094, in 146 minutes:
+
+::
+
+   SIGNOFF PASS puu_final_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal release 1.3's (IR 0.085% on VSS, setup +0.144 ns, hold +0.109 ns, 72.1 mW), so its rows
+in ``runs/signoff.csv`` did not change. For the other three only sign-off's ir check alone (``--only ir``,
+each with its own output folder, no sign-off) was run, on their builds at commit 98d329b, and it passed
+with release 1.3's figures: base 0.117% (VDD) and 0.115% (VSS), final 0.130% and 0.111%, final_eco1
+0.131% and 0.115% (final_lp 0.078% and 0.085%).
 
 Own checks on the build of commit 8ca261e, both levels: ``make checks``, ``make equiv``, ``make
 views_check`` (12 of 12), ``make model_check`` (54 of 54, largest 1.6% and 1.8% of the period), and for
