@@ -313,10 +313,9 @@ pixel in its tile: Km, or Kp in the final revision when the configuration's qual
 of key 0xB7 that the flood reached leaves with 0x5B in bits 31:25, so its word is 0xB6xx_xxxx with the mask
 flag clear.
 
-Deliveries differ here alone. Release 1.0 of both revisions sends 0 in bits 31:25 of every pixel word.
-The deliveries with ECO 1 (``base_eco1`` and ``final_eco1``, release 1.1) send the quality field as above.
-Every other bit, the beat order, TLAST, TUSER and the closing beat (both words 0x0100_0000) are the same
-in all of them.
+This specification describes ``base_eco1`` and ``final_spare``. ``base`` and ``final`` (release 1.0) send 0
+in bits 31:25, and ``base``, ``final``, ``final_eco1`` and ``final_lp`` lack ECO 2 (integration notes,
+section ECO 2: tile flushing and host reset).
 
 Throughput
 ----------
@@ -326,8 +325,9 @@ output in steady state with the host always ready. Each lane takes one sample pe
 steps takes ceil(N / LANES) cycles.
 
 A tile needs no later input. Once its last beat is taken it is unwrapped and sent whatever the input does
-next. With the host ready its first beat leaves within four core cycles a pop plus 1,440 cycles after its
-last input beat or after the last beat of the tile before it leaves, whichever is later.
+next. With the host ready its first beat leaves within four core cycles a pop plus 1,440 core cycles and
+five ``host_clk`` cycles (the crossing into the host domain) after its last input beat or after the last
+beat of the tile before it leaves, whichever is later.
 
 Clock domains and resets
 ------------------------
