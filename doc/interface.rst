@@ -320,9 +320,9 @@ section ECO 2: tile flushing and host reset).
 Throughput
 ----------
 
-With eight lanes and five steps the PUU sustains one tile per at most 1,450 core cycles, measured at the
-output in steady state with the host always ready. Each lane takes one sample per cycle, so a pixel of N
-steps takes ceil(N / LANES) cycles.
+With eight lanes and five steps the PUU sustains one tile per at most 1,450 core cycles or 512
+``host_clk`` cycles, whichever is longer, measured at the output in steady state with the host always
+ready. Each lane takes one sample per cycle, so a pixel of N steps takes ceil(N / LANES) cycles.
 
 A tile needs no later input. Once its last beat is taken it is unwrapped and sent whatever the input does
 next. With the host ready its first beat leaves within four core cycles a pop plus 1,440 core cycles and
